@@ -25,6 +25,12 @@ LINT = gatesyn lint --top fcvt --no-latches --rising-only --no-three-state \
 # $(SIM) FILES.. +PLUSARGS..  compiles and runs one bench run
 SIM = poppy sim --top fcvt_tb --seed 1 --threads 4
 
+# $(UNIT_SIM) TOP FILES..  compiles and runs one unit testbench
+UNIT_SIM = poppy sim --seed 1 --threads 2 --top
+
+# $(TEST_SIM) TOP FILES..  compiles and runs one standalone test
+TEST_SIM = poppy sim --seed 1 --threads 4 --top
+
 # ==========================================================================
 # Equivalence: eqcheck
 # ==========================================================================
@@ -50,3 +56,16 @@ TIMER = $(OPENROAD_EXE) -exit
 
 # the layout flow's targets and variables
 -include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+
+# ==========================================================================
+# Gate-level checks: poppy
+# ==========================================================================
+
+# $(GL_SIM) TOP FILES.. +PLUSARGS..  four-state run of a netlist bench from
+# unknown, with the kit's cell models and their specify blocks off
+GL_SIM        = poppy sim --seed 1 --threads 4 -nospecify --top
+
+# the same with every flop starting from a random value. One thread: with
+# four, the run with 82,000 forced nets hit "a turn of policy did not end"
+# and restarted alone, and took 162 s against 92 s.
+GL_SIM_SEEDED = poppy sim --seed 1 --threads 1 -nospecify -initreg random:7 --top
