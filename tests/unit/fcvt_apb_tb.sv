@@ -167,6 +167,7 @@ module fcvt_apb_tb;
     reg         read_error;
     integer     wait_cycles;
     reg         aborted;
+    realtime    t_complete;
 
     task automatic apb_access(input reg write, input [11:0] addr, input [31:0] data);
         begin
@@ -187,6 +188,7 @@ module fcvt_apb_tb;
                 wait_cycles = wait_cycles + 1;
                 @(posedge pclk);
             end
+            t_complete = $realtime;
             if (prst_assert || prst) begin
                 aborted = 1'b1;
             end else begin
@@ -224,8 +226,11 @@ module fcvt_apb_tb;
     // Tests
     // ----------------------------------------------------------------------
 
-    integer k;
-    integer a;
+    integer  k;
+    integer  a;
+    realtime t_fall;
+    realtime t_rise;
+    realtime t_write;
     integer pulses_seen;
     reg [31:0] value;
 
@@ -368,6 +373,44 @@ module fcvt_apb_tb;
         end
         report("reset of the clk side mid-transfer");
 
+        // The same at every 0.1 ns of a write, judged against the pclk edge
+        // that completes it: a write that rst_n meets ends after the reset
+        // and takes effect, one that ended first is cleared by the reset
+        for (k = 0; k < 400; k = k + 1) begin
+            apb_write(12'h008, 32'h11);
+            fork
+                apb_write(12'h008, 32'h40 + k % 64);
+                begin
+                    @(posedge pclk);
+                    #(0.05 + 0.1 * k);
+                    rst_assert = 1'b1;
+                    t_fall     = $realtime;
+                    repeat (4) @(posedge clk);
+                    #0.05;
+                    rst_assert = 1'b0;
+                    t_rise     = $realtime;
+                end
+            join
+            t_write = t_complete;
+            apb_read(12'h008);
+            if (t_fall < t_write && read_value !== 32'h40 + k % 64) begin
+                $display("ERROR: write met rst_n %0.2f ns into it: FILL_TIMER 0x%0h, 0x%0h expected",
+                         0.05 + 0.1 * k, read_value, 32'h40 + k % 64);
+                errors = errors + 1;
+            end
+            if (t_fall < t_write && t_write < t_rise) begin
+                $display("ERROR: write met rst_n %0.2f ns into it and ended during the reset",
+                         0.05 + 0.1 * k);
+                errors = errors + 1;
+            end
+            if (t_fall > t_write && read_value !== 32'h0) begin
+                $display("ERROR: write ended before rst_n at %0.2f ns: FILL_TIMER 0x%0h after the reset",
+                         0.05 + 0.1 * k, read_value);
+                errors = errors + 1;
+            end
+        end
+        report("reset of the clk side at every offset");
+
         // Reset of the pclk side alone at every clk cycle of a write. CTRL
         // must never take the data of the cut write.
         apb_write(12'h000, 32'h2);
@@ -423,7 +466,12 @@ module fcvt_apb_tb;
         expect_read(12'h008, 32'h66, 1'b0);
         report("both resets together");
 
-        $display("%0s: fcvt_apb unit testbench, %0d failing tests", fails == 0 ? "PASS" : "FAIL", fails);
+        if (fails == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d failing tests", fails);
+            $fatal(1, "fcvt_apb_tb failed");
+        end
         $finish;
     end
 

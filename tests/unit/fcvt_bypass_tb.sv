@@ -187,6 +187,8 @@ module fcvt_bypass_tb;
 
     integer corrupt [0:FLITS-1][0:1];
     integer truncate [0:FLITS-1];
+    integer lose [0:FLITS-1];
+    integer repeat_back [0:FLITS-1];
     integer inner_gap [0:FLITS-1][0:1];
     integer cut_beats = 4;
     integer send_cycle [0:FLITS-1];
@@ -280,8 +282,17 @@ module fcvt_bypass_tb;
                     next        = replay_from;
                     replay_from = -1;
                 end
-                if (next < FLITS) begin
+                if (next < FLITS && lose[next] > 0) begin
+                    // a flit lost on the link
+                    lose[next] = lose[next] - 1;
+                    next       = next + 1;
+                end else if (next < FLITS) begin
                     send_flit(next);
+                    if (repeat_back[next] > 0) begin
+                        // an old flit sent again
+                        repeat_back[next] = repeat_back[next] - 1;
+                        send_flit(next - 3);
+                    end
                     next = next + 1;
                     idle = 0;
                 end else begin
@@ -486,7 +497,9 @@ module fcvt_bypass_tb;
                     corrupt[s][h]   = 0;
                     inner_gap[s][h] = 0;
                 end
-                truncate[s] = 0;
+                truncate[s]    = 0;
+                lose[s]        = 0;
+                repeat_back[s] = 0;
             end
             occupancy    = 0;
             replay_from  = -1;
@@ -644,6 +657,27 @@ module fcvt_bypass_tb;
         end
         finish_test("gap inside a half");
 
+        // A lost flit: the next one is ahead of the expected number and
+        // requests a retry. A duplicate behind it is dropped without one.
+        start_test();
+        lose[14] = 1;
+        run_device(0, 3000);
+        if (retries_seen != 1 || crc_errors != 0) begin
+            $display("ERROR: flit ahead of the expected number (%0d retries, %0d crc errors)",
+                     retries_seen, crc_errors);
+            errors = errors + 1;
+        end
+        finish_test("lost flit");
+
+        start_test();
+        repeat_back[17] = 1;
+        run_device(0, 3000);
+        if (retries_seen != 0 || crc_errors != 0) begin
+            $display("ERROR: duplicate flit behind the expected number (%0d retries)", retries_seen);
+            errors = errors + 1;
+        end
+        finish_test("duplicate flit");
+
         // Link failure after the tries run out, then LINK_CLEAR
         start_test();
         cfg_timeout = 12'd50;
@@ -707,7 +741,12 @@ module fcvt_bypass_tb;
         end
         cut_beats = 4;
 
-        $display("%0s: fcvt_bypass unit testbench, %0d failing tests", fails == 0 ? "PASS" : "FAIL", fails);
+        if (fails == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d failing tests", fails);
+            $fatal(1, "fcvt_bypass_tb failed");
+        end
         $finish;
     end
 

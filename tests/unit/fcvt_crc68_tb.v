@@ -15,6 +15,7 @@ module fcvt_crc68_tb;
     reg  [11:0]  cfg_timeout = 12'd0;
     reg  [3:0]   cfg_tries = 4'd4;
     reg          link_clear = 1'b0;
+    reg          mode_bypass = 1'b0;
 
     wire         ck_valid;
     wire [527:0] ck_flit;
@@ -38,6 +39,7 @@ module fcvt_crc68_tb;
         .cfg_timeout    (cfg_timeout),
         .cfg_tries      (cfg_tries),
         .link_clear     (link_clear),
+        .mode_bypass    (mode_bypass),
         .ck_valid       (ck_valid),
         .ck_flit        (ck_flit),
         .cv_ack_valid   (cv_ack_valid),
@@ -70,28 +72,37 @@ module fcvt_crc68_tb;
     // Logs
     // ----------------------------------------------------------------------
 
+    function [9:0] n_of;
+        input integer count;
+        begin
+            n_of = count % 1024;
+        end
+    endfunction
+
     integer cycle = 0;
     integer errors = 0;
     integer accepted = 0;
     integer acks = 0;
     integer retries = 0;
     integer crc_errors = 0;
+    integer session = 0;
     reg [9:0] retry_seq    [0:255];
     integer   retry_cycle  [0:255];
 
     always @(posedge clk) begin
         cycle = cycle + 1;
         if (!rst) begin
-            // Every accepted flit carries the next count, acknowledged with it
+            // Every accepted flit carries the next count of its convert
+            // session, acknowledged with it
             if (ck_valid) begin
-                if (ck_flit[137:128] != accepted[9:0]) begin
+                if (ck_flit[137:128] != n_of(accepted - session)) begin
                     $display("ERROR cycle %0d: flit %0d carries count %0d", cycle, accepted, ck_flit[137:128]);
                     errors = errors + 1;
                 end
                 accepted = accepted + 1;
             end
             if (cv_ack_valid) begin
-                if (cv_ack_seq != acks[9:0]) begin
+                if (cv_ack_seq != n_of(acks - session)) begin
                     $display("ERROR cycle %0d: acknowledgement %0d of count %0d", cycle, acks, cv_ack_seq);
                     errors = errors + 1;
                 end
@@ -345,10 +356,51 @@ module fcvt_crc68_tb;
         idle(6);
         expect_counts("count wrap", 1030, 9, 5);
 
+        // Bypass mode with a retry pending, then convert again: the counts
+        // start from 0 and the old request is not repeated
+        flit(PROTOCOL, 10'd6, 1'b1, 0);
+        idle(4);
+        expect_counts("retry before bypass", 1030, 10, 6);
+        mode_bypass = 1'b1;
+        idle(100);
+        mode_bypass = 1'b0;
+        session = accepted;
+        for (n = 0; n < 10; n = n + 1) begin
+            flit(PROTOCOL, n[9:0], 1'b0, 0);
+        end
+        idle(6);
+        expect_counts("convert again", 1040, 10, 6);
+
+        // A failed link stays failed through bypass mode until cleared
+        cfg_timeout = 12'd30;
+        cfg_tries   = 4'd1;
+        flit(PROTOCOL, 10'd10, 1'b1, 0);
+        idle(40);
+        expect_counts("failed before bypass", 1040, 11, 7);
+        mode_bypass = 1'b1;
+        idle(20);
+        mode_bypass = 1'b0;
+        session = accepted;
+        idle(2);
+        if (!cv_link_failed) begin
+            $display("ERROR link failure lost in bypass mode");
+            errors = errors + 1;
+        end
+        @(negedge clk);
+        link_clear = 1'b1;
+        @(negedge clk);
+        link_clear = 1'b0;
+        for (n = 0; n < 3; n = n + 1) begin
+            flit(PROTOCOL, n[9:0], 1'b0, 0);
+        end
+        idle(6);
+        expect_counts("cleared after bypass", 1043, 11, 7);
+
         if (errors == 0) begin
-            $display("PASS fcvt_crc68_tb");
+            $display("UNIT PASS");
         end else begin
-            $display("FAIL fcvt_crc68_tb: %0d errors", errors);
+            $display("UNIT FAIL: %0d errors", errors);
+            $fatal(1, "fcvt_crc68_tb failed");
         end
         $finish;
     end

@@ -172,7 +172,12 @@ module fcvt_credit_tb;
         check(device_total[0] == 9 && device_cycles.size() == 1 && device_cycles[0] == return_cycle + 1,
               "fabric return passed on in the next cycle, for the ingress register");
 
-        $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d errors", errors);
+            $fatal(1, "fcvt_credit_tb failed");
+        end
         $finish;
     end
 

@@ -261,9 +261,10 @@ module fcvt_dataq_tb;
         end
 
         if (errors == 0) begin
-            $display("PASS fcvt_dataq_tb");
+            $display("UNIT PASS");
         end else begin
-            $display("FAIL fcvt_dataq_tb: %0d errors", errors);
+            $display("UNIT FAIL: %0d errors", errors);
+            $fatal(1, "fcvt_dataq_tb failed");
         end
         $finish;
     end

@@ -129,6 +129,7 @@ module fcvt_egress_tb;
     int           requests [$];
     int           runs_started = 0;
     int           received_seqs [$];
+    int           jump_to = -1;
     flit_t        expected_new [$];
 
     task automatic check_flit(input flit_t flit);
@@ -168,6 +169,8 @@ module fcvt_egress_tb;
             if (requests.size() != 0 && seq == requests[0]) begin
                 void'(requests.pop_front());
                 runs_started++;
+            end else if (seq == jump_to) begin
+                jump_to = -1;
             end else if (seq != run_next) begin
                 $display("ERROR cycle %0d: flit %0d out of order (new %0d, replay %0d)",
                          cycle, seq, new_next, run_next);
@@ -330,6 +333,27 @@ module fcvt_egress_tb;
         check(new_count == 53, "window reopened by an acknowledgement");
         ack(52);
 
+        // An acknowledgement of the rest of a running replay while its first
+        // flit is sent: the replay goes on with the oldest held flit
+        send_flits(6);
+        wait_idle();
+        check(new_count == 59, "six flits for the replay");
+        replay(53, 1);
+        while (!(tx_valid && tx_ready && tx_sof && tx_data[9:0] == 10'd53)) begin
+            @(posedge clk);
+        end
+        jump_to = 58;
+        ack(57);
+        sent_before = received_seqs.size();
+        wait_idle();
+        begin
+            int tail [$];
+            tail = received_seqs[sent_before : $];
+            check(tail.size() == 2 && tail[0] == 53 && tail[1] == 58,
+                  $sformatf("acknowledged flits left out of a running replay (%p)", tail));
+        end
+        ack(58);
+
         // Bypass beats: sequence replaced and half 0 CRC updated
         mode_bypass = 1'b1;
         begin
@@ -355,7 +379,7 @@ module fcvt_egress_tb;
             bp_valid = 1'b0;
         end
         wait_idle();
-        check(new_count == 54, "bypass flit sent with a valid CRC");
+        check(new_count == 60, "bypass flit sent with a valid CRC");
         check(bypass_out_cycle - bypass_take_cycle == 2, "bypass beat on tx_data two cycles after its take");
 
         // Memory BIST on the idle macros
@@ -373,15 +397,20 @@ module fcvt_egress_tb;
         end
         check(bist_done == 1'b1 && bist_fail == '0, "BIST of the replay macro passes");
 
-        $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d errors", errors);
+            $fatal(1, "fcvt_egress_tb failed");
+        end
         $finish;
     end
 
     initial begin
         #40000;
         $display("ERROR: simulation time-out");
-        $display("0 passed, 1 failed");
-        $finish;
+        $display("UNIT FAIL: time-out");
+        $fatal(1, "fcvt_egress_tb timed out");
     end
 
 endmodule

@@ -7,7 +7,7 @@
 module fcvt_hdrq_tb;
 
     parameter CLASS = 2;
-    parameter LANES = 4;
+    parameter LANES = 3;
 
     localparam WIDTH = (CLASS == 2) ? 64 : 32;
 
@@ -89,6 +89,10 @@ module fcvt_hdrq_tb;
             if (allowed < 0) begin
                 allowed = 0;
             end
+            // mode 3 writes whole groups only, as the unpacker does
+            if (write_mode == 3 && allowed < LANES) begin
+                allowed = 0;
+            end
             want = (write_mode == 0) ? 0 : (write_mode == 1) ? {$random} % (LANES + 1) : LANES;
             if (({$random} % 3) == 0 && write_mode == 1) begin
                 want = 0;
@@ -117,6 +121,7 @@ module fcvt_hdrq_tb;
     integer    macro_reads = 0;
     integer    empty_writes = 0;
     reg        was_empty = 1'b0;
+    integer    stuck = 0;
     reg [3:0]  expected_ret = 4'd0;
 
     always @(negedge clk) begin : b_popper
@@ -161,13 +166,21 @@ module fcvt_hdrq_tb;
                 empty_writes = empty_writes + 1;
             end
             expected_ret = ((CLASS == 1) || (CLASS == 4)) ? 4'd0 : pop;
+            stuck        = (hd_count == 4'd8 && pop == 4'd0) ? stuck + 1 : 0;
             taken      = taken + pop;
             if (dut.spill) begin
                 macro_writes = macro_writes + 1;
-                if (dut.tail_cnt != 4'd8) begin
-                    $display("ERROR cycle %0d: spill from a tail of %0d words", cycle, dut.tail_cnt);
+                if (dut.macro_cnt == 7'd0
+                    && (dut.tail_cnt <= 8 - LANES || hd_count - pop != 8 || stuck < 8)) begin
+                    $display("ERROR cycle %0d: spill into an empty macro from a tail of %0d words, head %0d",
+                             cycle, dut.tail_cnt, hd_count - pop);
                     errors = errors + 1;
                 end
+            end
+            if (dut.macro_cnt != 7'd0 && dut.tail_cnt != 4'd0 && !dut.spill && dut.macro_cnt != 7'd64) begin
+                $display("ERROR cycle %0d: tail of %0d words held while the macro holds %0d",
+                         cycle, dut.tail_cnt, dut.macro_cnt);
+                errors = errors + 1;
             end
             if (dut.macro_read) begin
                 macro_reads = macro_reads + 1;
@@ -194,6 +207,34 @@ module fcvt_hdrq_tb;
         end
     endtask
 
+    // Fill a queue that is never popped, first with PRIMED words in any
+    // count, then in whole groups, and drain it
+    task stall_fill;
+        input integer primed;
+        integer start;
+        integer held;
+        begin
+            start      = written;
+            pop_mode   = 0;
+            write_mode = 1;
+            while (written - start < primed) begin
+                @(negedge clk);
+            end
+            write_mode = 3;
+            repeat (400) @(negedge clk);
+            write_mode = 0;
+            repeat (4) @(negedge clk);
+            held = written - taken;
+            $display("INFO stalled class, %0d words primed: %0d words held, space %0d", primed, held, space);
+            if (held < 80 - (LANES - 1)) begin
+                $display("ERROR stalled class took %0d words, below the capacity of 80", held);
+                errors = errors + 1;
+            end
+            pop_mode = 2;
+            settle;
+        end
+    endtask
+
     integer n;
     integer spill_writes;
 
@@ -210,6 +251,18 @@ module fcvt_hdrq_tb;
             write_mode = 2;
             pop_mode   = 0;
             repeat (15 / LANES - 1) @(negedge clk);
+            pop_mode   = 2;
+            repeat (12) @(negedge clk);
+        end
+        write_mode = 0;
+        pop_mode   = 2;
+        settle;
+        // The same with whole groups, as the unpacker writes, and pop gaps
+        // of up to six cycles
+        for (n = 0; n < 40; n = n + 1) begin
+            write_mode = 3;
+            pop_mode   = 0;
+            repeat (1 + n % 6) @(negedge clk);
             pop_mode   = 2;
             repeat (12) @(negedge clk);
         end
@@ -262,6 +315,11 @@ module fcvt_hdrq_tb;
             errors = errors + 1;
         end
 
+        // Stalled class written in whole groups, from empty and with the
+        // macro in use: the queue must take words up to its capacity
+        stall_fill(0);
+        stall_fill(20);
+
         // Memory BIST on the idle queue's macro
         @(negedge clk);
         bist_start = 1'b1;
@@ -279,9 +337,11 @@ module fcvt_hdrq_tb;
         end
 
         if (errors == 0) begin
-            $display("PASS fcvt_hdrq_tb CLASS=%0d LANES=%0d", CLASS, LANES);
+            $display("INFO CLASS=%0d LANES=%0d", CLASS, LANES);
+            $display("UNIT PASS");
         end else begin
-            $display("FAIL fcvt_hdrq_tb CLASS=%0d LANES=%0d: %0d errors", CLASS, LANES, errors);
+            $display("UNIT FAIL: CLASS=%0d LANES=%0d, %0d errors", CLASS, LANES, errors);
+            $fatal(1, "fcvt_hdrq_tb failed");
         end
         $finish;
     end

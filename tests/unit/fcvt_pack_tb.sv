@@ -521,15 +521,20 @@ module fcvt_pack_tb;
         end
         check(bist_done == 2'b11 && bist_fail == '0, "BIST of the pending-image macros passes");
 
-        $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+        if (errors == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d errors", errors);
+            $fatal(1, "fcvt_pack_tb failed");
+        end
         $finish;
     end
 
     initial begin
         #200000;
         $display("ERROR: simulation time-out");
-        $display("0 passed, 1 failed");
-        $finish;
+        $display("UNIT FAIL: time-out");
+        $fatal(1, "fcvt_pack_tb timed out");
     end
 
 endmodule

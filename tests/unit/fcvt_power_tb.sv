@@ -404,7 +404,12 @@ module fcvt_power_tb;
         rst       = 1'b0;
         report("test mode hold and scan clock");
 
-        $display("%0s: fcvt_power unit testbench, %0d failing tests", fails == 0 ? "PASS" : "FAIL", fails);
+        if (fails == 0) begin
+            $display("UNIT PASS");
+        end else begin
+            $display("UNIT FAIL: %0d failing tests", fails);
+            $fatal(1, "fcvt_power_tb failed");
+        end
         $finish;
     end
 

@@ -6,7 +6,7 @@
 
 module fcvt_unpack_tb;
 
-    parameter LANES = 4;
+    parameter LANES = 3;
 
     reg          clk = 1'b0;
     reg          rst = 1'b1;
@@ -249,6 +249,7 @@ module fcvt_unpack_tb;
     integer    refusals = 0;
     integer    stalls = 0;
     integer    space_mode = 0;
+    integer    fill_max = 0;
     reg [19:0] last_count = 20'd0;
     reg [19:0] last_space = 20'd0;
 
@@ -265,6 +266,9 @@ module fcvt_unpack_tb;
             end
             if (!fb_space) begin
                 refusals = refusals + 1;
+            end
+            if (u_flitbuf.count > fill_max) begin
+                fill_max = u_flitbuf.count;
             end
             if (ck_valid && u_flitbuf.count == 3'd4 && !up_done) begin
                 $display("ERROR cycle %0d: flit buffer overrun", cycle);
@@ -324,6 +328,8 @@ module fcvt_unpack_tb;
         for (c = 0; c < 5; c = c + 1) begin
             if (space_mode == 0) begin
                 hq_space[4*c +: 4] <= 4'd15;
+            end else if (space_mode == 2) begin
+                hq_space[4*c +: 4] <= 4'd0;
             end else begin
                 hq_space[4*c +: 4] <= (({$random} % 4) == 0) ? 4'd0 : {$random} % 16;
             end
@@ -461,10 +467,33 @@ module fcvt_unpack_tb;
             errors = errors + 1;
         end
 
+        // Unpacker stalled by the queues: the flit buffer fills all four
+        // entries and never overruns
+        space_mode = 2;
+        fill_max   = 0;
+        for (n = 0; n < 30; n = n + 1) begin
+            if (fb_space) begin
+                make_flit(1, flit);
+                send(flit);
+            end else begin
+                @(negedge clk);
+            end
+        end
+        $display("INFO stalled unpacker: %0d flits held at most", fill_max);
+        if (fill_max != 4) begin
+            $display("ERROR the flit buffer held at most %0d flits while the unpacker stalled", fill_max);
+            errors = errors + 1;
+        end
+        space_mode = 0;
+        drain;
+        check_totals("stalled unpacker");
+
         if (errors == 0) begin
-            $display("PASS fcvt_unpack_tb LANES=%0d", LANES);
+            $display("INFO LANES=%0d", LANES);
+            $display("UNIT PASS");
         end else begin
-            $display("FAIL fcvt_unpack_tb LANES=%0d: %0d errors", LANES, errors);
+            $display("UNIT FAIL: LANES=%0d, %0d errors", LANES, errors);
+            $fatal(1, "fcvt_unpack_tb failed");
         end
         $finish;
     end
