@@ -20,8 +20,8 @@ CELLS    := $(wildcard tb/cells/*.v)
 SYNTH_DIR := build/synth
 NETLIST   := $(SYNTH_DIR)/fcvt.v
 
-.PHONY: all rtl lint bench synth synth-timing equiv equiv-place model tools-check \
-        place early check ci signoff handoff clean
+.PHONY: all rtl lint bench units bist-stuck synth synth-timing equiv equiv-place model tools-check \
+        place early check ci signoff handoff clean FORCE
 
 all: synth
 
@@ -53,6 +53,37 @@ bench: | build
 	    fi; \
 	done; test $$failed -eq 0; }
 
+# every unit testbench, each with its own top (the file's name); a bench
+# passes only with UNIT PASS as its last line
+UNITS := $(wildcard tests/unit/*_tb.v tests/unit/*_tb.sv)
+
+units: | build
+	mkdir -p build/units
+	failed=0; for bench in $(UNITS); do \
+	    top=$$(basename $${bench%.*}); \
+	    if $(UNIT_SIM) $$top $(MODELS) $(CELLS) $(RTL) $$bench > build/units/$$top.log 2>&1 && \
+	       test "$$(tail -n 1 build/units/$$top.log)" = "UNIT PASS"; then \
+	        echo "PASS $$top"; \
+	    else \
+	        echo "FAIL $$top (build/units/$$top.log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; test $$failed -eq 0
+
+# A stuck bit in the replay buffer's model must fail memory BIST, and the
+# same test with the good model must fail, so that the test is seen to act.
+STUCK_MODELS := $(filter-out rtl/models/fakeram7_256x256.v,$(MODELS)) tests/cases/fakeram7_256x256_stuck.v
+
+bist-stuck: | build
+	mkdir -p build/bist_stuck
+	$(TEST_SIM) bist_stuck_tb $(STUCK_MODELS) $(CELLS) $(RTL) tests/bist_stuck_tb.sv \
+	    > build/bist_stuck/stuck.log 2>&1 || { tail -5 build/bist_stuck/stuck.log; exit 1; }
+	test "$$(tail -n 1 build/bist_stuck/stuck.log)" = "BENCH PASS"
+	if $(TEST_SIM) bist_stuck_tb $(MODELS) $(CELLS) $(RTL) tests/bist_stuck_tb.sv \
+	       > build/bist_stuck/good.log 2>&1; then \
+	    echo "bist-stuck: the test passed with the good model"; exit 1; \
+	fi
+	echo "bist-stuck: BIST fails with the stuck bit, and the test fails with the good model"
+
 model:
 	$(MAKE) -C model
 
@@ -65,7 +96,18 @@ tools-check:
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl | build
+# A stage runs again when the content of its inputs changes, not their
+# dates: its stamp holds their hashes and is rewritten only on a change.
+STAMPS := build/stamps
+
+$(STAMPS)/synth.sha: FORCE | build
+	mkdir -p $(STAMPS)
+	{ echo "$(SYNTH) LANES=$(LANES)"; sha256sum $(RTL) $(SDC) tools/synth.tcl; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(NETLIST): $(STAMPS)/synth.sha | build
 	rm -f $@
 	$(SYNTH) $(SYNTH_DIR) $(LANES) $(SDC) $(RTL) > $(SYNTH_DIR).log 2>&1 || \
 	    { tail -20 $(SYNTH_DIR).log; exit 1; }

@@ -9,9 +9,12 @@ package fcvt_model_pkg;
   // ==========================================================================
 
   localparam int CLASSES       = 5;
-  localparam int LANES         = 4;
   localparam int CHUNKS        = 4;
   localparam int HELD_FLITS    = 32;
+
+  // The design is simulated with its own default of LANES (rtl/fcvt.v),
+  // which the bench never overrides, so this value must follow it.
+  localparam int LANES         = 3;
 
   localparam int S2M_NDR       = 0;
   localparam int S2M_DRS       = 1;
@@ -37,7 +40,8 @@ package fcvt_model_pkg;
   localparam int EXTRA_LONE_FIRST  = 1;
   localparam int EXTRA_LONE_SECOND = 2;
   localparam int EXTRA_START_AHEAD = 3;
-  localparam int EXTRA_WRONG_SEQ   = 4;
+  localparam int EXTRA_AHEAD_SEQ   = 4;
+  localparam int EXTRA_BEHIND_SEQ  = 7;
   localparam int EXTRA_IDLE        = 5;
   localparam int EXTRA_RESERVED    = 6;
 
@@ -55,12 +59,20 @@ package fcvt_model_pkg;
   bit     judge       = 0;
   bit     verbose     = 0;
 
+  // A function is inlined at each of its calls, but a class method is built
+  // once, and the bench calls this one from over a thousand places.
+  class Report;
+    static function void fail(string text);
+      error_count++;
+      $display("BENCH FAIL cycle %0d: %s", now, text);
+      if (!keep_going) begin
+        $error("%s", text);
+      end
+    endfunction
+  endclass
+
   function automatic void bench_fail(string text);
-    error_count++;
-    $display("BENCH FAIL cycle %0d: %s", now, text);
-    if (!keep_going) begin
-      $error("%s", text);
-    end
+    Report::fail(text);
   endfunction
 
   function automatic void note(string text);
@@ -357,7 +369,7 @@ package fcvt_model_pkg;
   endclass
 
   // ==========================================================================
-  // Device model: 68-byte link in convert mode, 256-byte link in bypass
+  // Device model of the 68-byte link (convert) and 256-byte link (bypass)
   // ==========================================================================
 
   class Device;
@@ -570,7 +582,7 @@ package fcvt_model_pkg;
       clear_sequence();
       mode        = DEV_CONVERT;
       mirror_skip = from_bypass;
-      ack_limit   = 20;
+      ack_limit   = 8;
       for (int c = 0; c < CLASSES; c++) begin
         grant_expected[c] = link_grant(c);
         cap[c]            = link_grant(c);
@@ -645,7 +657,7 @@ package fcvt_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // One clock edge: west outputs of the last cycle in, beat of this one out
+    // Clock edge, west outputs in and the next beat out
     // ------------------------------------------------------------------------
 
     function void step(longint cycle, bit ack_valid, logic [9:0] ack_seq,
@@ -690,7 +702,7 @@ package fcvt_model_pkg;
       end
       mirror = is_mirror(cycle, crd_valid, crd_count);
 
-      // bypass: after the grant, rx_crd repeats crd two cycles late
+      // In bypass after the grant, rx_crd repeats crd two cycles late.
       if (mode == DEV_BYPASS && !grant_open) begin
         if (!mirror) begin
           bench_fail($sformatf("rx_crd %b/%h is not the fabric return of two cycles before (%b/%h)",
@@ -893,12 +905,13 @@ package fcvt_model_pkg;
       flips   = 0;
       cur_new = 0;
 
-      // retry request: replay start (convert) and the held flits
+      // retry request, replay start and held flits
       if (pending_seq.size() > 0 && pending_due[0] <= cycle) begin
         int seq = pending_seq.pop_front();
         void'(pending_due.pop_front());
 
-        // a late request can name flits acknowledged since: replay from the oldest held
+        // A late request can name flits acknowledged since then, so the
+        // replay starts at the oldest flit still held.
         if (seq_dist(ack_next, seq) > seq_dist(ack_next, count)) begin
           seq = ack_next;
         end
@@ -1233,14 +1246,14 @@ package fcvt_model_pkg;
         EXTRA_START_AHEAD: begin
           flit = replay_start(seq_next(count, 5));
         end
-        EXTRA_WRONG_SEQ: begin
+        EXTRA_AHEAD_SEQ, EXTRA_BEHIND_SEQ: begin
           int fmt [16];
           flit = new();
           for (int p = 0; p < 16; p++) begin
             fmt[p] = FMT_EMPTY;
           end
           flit.kind = KIND_IDLE;
-          seal256(flit, '0, fmt, seq_next(count, 3));
+          seal256(flit, '0, fmt, seq_next(count, kind == EXTRA_AHEAD_SEQ ? 3 : -3));
         end
         EXTRA_RESERVED: begin
           flit = plain68(KIND_RESERVED, 1);
@@ -1269,7 +1282,7 @@ package fcvt_model_pkg;
   endclass
 
   // ==========================================================================
-  // Fabric model: checks every 256-byte flit, acknowledges, replays, credits
+  // Fabric model of the egress, its replays and credits
   // ==========================================================================
 
   class Fabric;
@@ -1290,6 +1303,11 @@ package fcvt_model_pkg;
     int            limit [CLASSES];
     int            credits [CLASSES];
     bit            hold [CLASSES];
+    int            release_at [CLASSES];
+    int            release_wait [CLASSES];
+    longint        released [CLASSES];
+    longint        last_message [CLASSES];
+    longint        message_gap [CLASSES];
     int            return_min;
     int            return_max;
     int            trickle [CLASSES];
@@ -1307,6 +1325,7 @@ package fcvt_model_pkg;
     int            drop_next;
     int            drop_delay;
     bit            force_pair;
+    bit            force_ack_only;
     int            force_ack;
     int            force_replay;
 
@@ -1322,7 +1341,10 @@ package fcvt_model_pkg;
     int            replay_next;
     longint        replay_time;
     int            replay_grace;
+    int            replay_repeat;
     int            requests_ignored;
+    longint        ack_time;
+    int            late_acked;
 
     // Beat assembly
     logic [2047:0] cur;
@@ -1381,6 +1403,7 @@ package fcvt_model_pkg;
       for (int c = 0; c < CLASSES; c++) begin
         limit[c]      = 32;
         return_due[c] = new();
+        gap_clear(c);
       end
       reset_link();
     endfunction
@@ -1393,12 +1416,15 @@ package fcvt_model_pkg;
       hold_acks       = 0;
       drop_next       = 0;
       force_pair      = 0;
+      force_ack_only  = 0;
       started         = 0;
       last_sent       = 0;
       expected        = 0;
       acked           = 0;
       replay_state    = REPLAY_NONE;
       requests_ignored = 0;
+      ack_time        = -100;
+      late_acked      = 0;
       beat_index      = 0;
       appear          = 0;
       t_first         = 0;
@@ -1420,6 +1446,9 @@ package fcvt_model_pkg;
         limit[c]   = 32;
         credits[c] = 32;
         hold[c]    = 0;
+        release_at[c] = -1;
+        release_wait[c] = 0;
+        released[c] = -1;
         trickle[c] = 0;
         trickle_next[c] = 0;
         messages[c] = 0;
@@ -1444,6 +1473,29 @@ package fcvt_model_pkg;
       o_replay_seq   = '0;
       o_crd_valid    = '0;
       o_crd_count    = '0;
+    endfunction
+
+    // longest run of cycles without a message of the class at the egress
+    function void gap_clear(int cls);
+      last_message[cls] = -1;
+      message_gap[cls]  = 0;
+      released[cls]     = -1;
+    endfunction
+
+    // The credit gap ends with the first message after the returns, about
+    // seven cycles after they are given back. A later gap is the effect of
+    // the stall, not the stall, so it is not counted.
+    function void gap_note(int cls, longint t);
+      if (released[cls] >= 0 && t > released[cls] + 12) begin
+        last_message[cls] = t;
+        return;
+      end
+      if (last_message[cls] >= 0 && t - last_message[cls] - 1 > message_gap[cls]) begin
+        message_gap[cls] = t - last_message[cls] - 1;
+        note($sformatf("fabric: class %0d without a message from %0d to %0d, returns given back at %0d",
+                       cls, last_message[cls], t, released[cls]));
+      end
+      last_message[cls] = t;
     endfunction
 
     function void clear_returns(int cls);
@@ -1488,7 +1540,7 @@ package fcvt_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // One clock edge: egress of the last cycle in, fabric outputs out
+    // Clock edge, egress beat in and fabric outputs out
     // ------------------------------------------------------------------------
 
     function void step(longint cycle, bit tx_valid, bit tx_sof, logic [255:0] tx_data);
@@ -1563,6 +1615,7 @@ package fcvt_model_pkg;
         check_empty_halves(seq);
       end
 
+      note($sformatf("fabric: flit %0d, beat 0 at %0d, done at %0d", seq, t_first, t));
       if (!started) begin
         started   = 1;
         last_sent = seq_next(seq, -1);
@@ -1607,8 +1660,11 @@ package fcvt_model_pkg;
         replayed_flits++;
         case (replay_state)
           REPLAY_REQUESTED: begin
+            // Flits of the old replay already in the egress pipeline at the
+            // request can run past the requested flit, which then comes again.
             if (seq == replay_from) begin
-              replay_state = REPLAY_RUNNING;
+              replay_state  = REPLAY_RUNNING;
+              replay_repeat = (seq == replay_next && t_first <= replay_time + 4) ? seq : -1;
             end else if (t_first > replay_time) begin
               replay_grace--;
               if (replay_grace < 0) begin
@@ -1617,8 +1673,15 @@ package fcvt_model_pkg;
             end
           end
           REPLAY_RUNNING: begin
-            if (seq != replay_next) begin
-              bench_fail($sformatf("replay sent flit %0d, %0d expected", seq, replay_next));
+            if (seq == replay_repeat) begin
+              replay_repeat = -1;
+            end else begin
+              if (seq != replay_next) begin
+                bench_fail($sformatf("replay sent flit %0d, %0d expected", seq, replay_next));
+              end
+              if (t_first > replay_time + 4) begin
+                replay_repeat = -1;
+              end
             end
           end
           default: begin
@@ -1629,6 +1692,13 @@ package fcvt_model_pkg;
         if (replay_state == REPLAY_RUNNING && seq == last_sent) begin
           replay_state = REPLAY_NONE;
         end
+      end else if (held_valid[seq] && seq_dist(seq, acked) < HELD_FLITS && t_first <= ack_time + 4) begin
+        // an acknowledged flit that had already started when the block saw the acknowledgement
+        if (held[seq] !== cur) begin
+          bench_fail($sformatf("replayed flit %0d differs from the flit first sent", seq));
+        end
+        late_acked++;
+        return;
       end else begin
         bench_fail($sformatf("flit with sequence number %0d, last sent %0d, acknowledged %0d",
                              seq, last_sent, acked));
@@ -1781,6 +1851,7 @@ package fcvt_model_pkg;
               if (deliver) begin
                 Message m = board.header(cls, word, t_first, t_pos);
                 messages[cls]++;
+                gap_note(cls, t_pos);
                 if (m != null && has_line(cls)) begin
                   owed.push_back(m);
                 end else if (m != null) begin
@@ -1852,10 +1923,12 @@ package fcvt_model_pkg;
       // acknowledgements, cumulative
       o_ack_valid = 0;
       o_ack_seq   = 10'(rng.next());
-      if (force_pair) begin
+      if (force_pair || force_ack_only) begin
+        force_ack_only = 0;
         o_ack_valid = 1;
         o_ack_seq   = 10'(force_ack);
         acked       = force_ack;
+        acknowledged(cycle);
         while (ack_seq_q.size() > 0 && seq_dist(ack_seq_q[0], acked) < 512) begin
           void'(ack_seq_q.pop_front());
           void'(ack_due_q.pop_front());
@@ -1868,6 +1941,7 @@ package fcvt_model_pkg;
         end
         if (o_ack_valid) begin
           acked = int'(o_ack_seq);
+          acknowledged(cycle);
         end
       end
 
@@ -1893,6 +1967,15 @@ package fcvt_model_pkg;
       for (int c = 0; c < CLASSES; c++) begin
         TimeQueue queue  = return_due[c];
         int       amount = 0;
+        if (hold[c] && release_at[c] >= 0 && credits[c] <= release_at[c]) begin
+          if (release_wait[c] > 0) begin
+            release_wait[c]--;
+          end else begin
+            hold[c]       = 0;
+            release_at[c] = -1;
+            released[c]   = cycle;
+          end
+        end
         if (!hold[c]) begin
           while (queue.items.size() > 0 && queue.items[0] <= cycle && amount < 15) begin
             if (trickle[c] > 0 && (amount > 0 || cycle < trickle_next[c])) begin
@@ -1916,10 +1999,44 @@ package fcvt_model_pkg;
       end
     endfunction
 
+    // An acknowledgement that frees the next flit of a replay moves the
+    // replay to the oldest flit still held, or ends it.
+    function void acknowledged(longint cycle);
+      int newest     = last_sent;
+      int held_count;
+
+      // a new flit whose first beat has been taken is held too
+      if (beat_index > 0 && int'(cur[9:0]) == seq_next(last_sent)) begin
+        newest = seq_next(last_sent);
+      end
+      held_count = seq_dist(acked, newest);
+      ack_time   = cycle;
+      note($sformatf("fabric: acknowledgement %0d", acked));
+      if (replay_state == REPLAY_NONE) begin
+        return;
+      end
+      if (held_count == 0) begin
+        replay_state = REPLAY_NONE;
+        return;
+      end
+      if (replay_state == REPLAY_REQUESTED &&
+          (seq_dist(acked, replay_from) < 1 || seq_dist(acked, replay_from) > held_count)) begin
+        replay_from = seq_next(acked);
+      end
+      if (replay_state == REPLAY_RUNNING &&
+          (seq_dist(acked, replay_next) < 1 || seq_dist(acked, replay_next) > held_count)) begin
+        replay_next   = seq_next(acked);
+        replay_repeat = -1;
+      end
+    endfunction
+
     function void replay_issued(longint cycle, int seq);
       int distance;
       distance = seq_dist(acked, seq);
       if (started && distance >= 1 && distance <= seq_dist(acked, last_sent)) begin
+        if (replay_state != REPLAY_RUNNING) begin
+          replay_next = -1;
+        end
         replay_state = REPLAY_REQUESTED;
         replay_from  = seq;
         replay_time  = cycle;
@@ -1933,7 +2050,7 @@ package fcvt_model_pkg;
   endclass
 
   // ==========================================================================
-  // Power controller: pd_pgood follows pd_req after a lag each way
+  // Power controller with a lag each way
   // ==========================================================================
 
   class PowerController;

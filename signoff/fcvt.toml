@@ -96,6 +96,18 @@ from   = ["u_apb.read_data*", "u_apb.read_error*"]
 reason = "read data and error, held from the acknowledgement until the next request"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed, and no register field lies above bit 19 (interface, register map)"
+
+# ----------------------------------------------------------------------------
 # Inserted
 # ----------------------------------------------------------------------------
 
