@@ -72,6 +72,7 @@ Signal                Dir  Width  Meaning
 ``cfg_timeout``       in   12     RETRY_CFG.TIMEOUT
 ``cfg_tries``         in   4      RETRY_CFG.TRIES
 ``link_clear``        in   1      pulse from CTRL.LINK_CLEAR
+``mode_bypass``       in   1      active mode; holds the counts and retry state at reset
 ``ck_valid``          out  1      an accepted protocol flit
 ``ck_flit``           out  528
 ``cv_ack_valid``      out  1

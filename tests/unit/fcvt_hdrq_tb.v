@@ -11,6 +11,9 @@ module fcvt_hdrq_tb;
 
     localparam WIDTH = (CLASS == 2) ? 64 : 32;
 
+    // head, tail and macro
+    localparam CAPACITY = 8 + 16 + 64;
+
     reg                  clk = 1'b0;
     reg                  rst = 1'b1;
     reg  [3:0]           wr_count = 4'd0;
@@ -73,6 +76,7 @@ module fcvt_hdrq_tb;
     integer    write_mode = 1;
     integer    pop_mode = 1;
     reg [3:0]  prev_space = 4'd0;
+    integer    group_waits = 0;
     reg [3:0]  prev_count = 4'd0;
 
     always @(negedge clk) begin : b_writer
@@ -91,7 +95,8 @@ module fcvt_hdrq_tb;
             end
             // mode 3 writes whole groups only, as the unpacker does
             if (write_mode == 3 && allowed < LANES) begin
-                allowed = 0;
+                allowed     = 0;
+                group_waits = group_waits + 1;
             end
             want = (write_mode == 0) ? 0 : (write_mode == 1) ? {$random} % (LANES + 1) : LANES;
             if (({$random} % 3) == 0 && write_mode == 1) begin
@@ -124,6 +129,11 @@ module fcvt_hdrq_tb;
     integer    stuck = 0;
     reg [3:0]  expected_ret = 4'd0;
 
+    // Mode 4 pops as the packer does: what the head showed in the cycle
+    // before, less the pop of that cycle
+    reg [3:0]  last_hd = 4'd0;
+    reg [3:0]  last_pop = 4'd0;
+
     always @(negedge clk) begin : b_popper
         integer want;
         if (rst || pop_mode == 0) begin
@@ -133,8 +143,13 @@ module fcvt_hdrq_tb;
             if (pop_mode == 1 && ({$random} % 4) == 0) begin
                 want = 0;
             end
+            if (pop_mode == 4) begin
+                want = last_hd - last_pop;
+            end
             pop = (want > hd_count) ? hd_count : want;
         end
+        last_hd  = hd_count;
+        last_pop = pop;
     end
 
     always @(posedge clk) begin : b_check
@@ -171,7 +186,7 @@ module fcvt_hdrq_tb;
             if (dut.spill) begin
                 macro_writes = macro_writes + 1;
                 if (dut.macro_cnt == 7'd0
-                    && (dut.tail_cnt <= 8 - LANES || hd_count - pop != 8 || stuck < 8)) begin
+                    && (dut.tail_cnt <= dut.TAIL_DEPTH - LANES || hd_count - pop != 8 || stuck < 8)) begin
                     $display("ERROR cycle %0d: spill into an empty macro from a tail of %0d words, head %0d",
                              cycle, dut.tail_cnt, hd_count - pop);
                     errors = errors + 1;
@@ -180,6 +195,13 @@ module fcvt_hdrq_tb;
             if (dut.macro_cnt != 7'd0 && dut.tail_cnt != 4'd0 && !dut.spill && dut.macro_cnt != 7'd64) begin
                 $display("ERROR cycle %0d: tail of %0d words held while the macro holds %0d",
                          cycle, dut.tail_cnt, dut.macro_cnt);
+                errors = errors + 1;
+            end
+            // The counts from the sum of registers equal the moves made
+            if (dut.head_cnt_next !== dut.head_cnt + dut.head_written - pop
+                || dut.tail_cnt_next !== dut.tail_cnt - dut.drain_count - dut.spill + dut.tail_count) begin
+                $display("ERROR cycle %0d: next counts %0d/%0d differ from the moves", cycle,
+                         dut.head_cnt_next, dut.tail_cnt_next);
                 errors = errors + 1;
             end
             if (dut.macro_read) begin
@@ -226,8 +248,8 @@ module fcvt_hdrq_tb;
             repeat (4) @(negedge clk);
             held = written - taken;
             $display("INFO stalled class, %0d words primed: %0d words held, space %0d", primed, held, space);
-            if (held < 80 - (LANES - 1)) begin
-                $display("ERROR stalled class took %0d words, below the capacity of 80", held);
+            if (held < CAPACITY - (LANES - 1)) begin
+                $display("ERROR stalled class took %0d words, below the capacity of %0d", held, CAPACITY);
                 errors = errors + 1;
             end
             pop_mode = 2;
@@ -237,6 +259,8 @@ module fcvt_hdrq_tb;
 
     integer n;
     integer spill_writes;
+    integer gap_waits;
+    integer long_waits = 0;
 
     initial begin
         repeat (4) @(negedge clk);
@@ -269,6 +293,33 @@ module fcvt_hdrq_tb;
         write_mode = 0;
         pop_mode   = 2;
         settle;
+
+        // Steady whole-group writes at LANES words a cycle, popped as the
+        // packer pops, with pop gaps of 4, 5 and 6 cycles: no spill, and at
+        // LANES = 3 no wait of the writer in a gap of 4 cycles
+        for (n = 0; n < 30; n = n + 1) begin
+            write_mode = 3;
+            pop_mode   = 4;
+            repeat (24) @(negedge clk);
+            gap_waits  = group_waits;
+            pop_mode   = 0;
+            repeat (4 + n % 3) @(negedge clk);
+            pop_mode   = 4;
+            repeat (30) @(negedge clk);
+            // the design's LANES of 3 gives 12 words a gap, which head and
+            // tail must absorb; at 4 words a cycle the gap only may not spill
+            if (LANES <= 3 && n % 3 == 0 && group_waits != gap_waits) begin
+                $display("ERROR a 4-cycle pop gap made the writer wait %0d cycles", group_waits - gap_waits);
+                errors = errors + 1;
+            end
+            if (n % 3 != 0) begin
+                long_waits = long_waits + group_waits - gap_waits;
+            end
+        end
+        write_mode = 0;
+        pop_mode   = 2;
+        settle;
+        $display("INFO 5- and 6-cycle pop gaps: %0d cycles of writer wait", long_waits);
         $display("INFO free flow and short stalls: %0d words, %0d macro writes, %0d writes into an empty queue",
                  written, macro_writes, empty_writes);
         if (macro_writes != 0) begin
