@@ -148,7 +148,9 @@ check: $(PLACED_DEF)
 # ==========================================================================
 
 ci: | build
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_ci
+	$(MAKE) units
+	$(MAKE) bist-stuck
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) equiv-place
 	$(MAKE) early
