@@ -63,9 +63,9 @@ TIMER = $(OPENROAD_EXE) -exit
 
 # $(GL_SIM) TOP FILES.. +PLUSARGS..  four-state run of a netlist bench from
 # unknown, with the kit's cell models and their specify blocks off
-GL_SIM        = poppy sim --seed 1 --threads 4 -nospecify --top
+GL_SIM        = poppy sim --seed 1 --threads 4 --build-threads 4 -nospecify --top
 
 # the same with every flop starting from a random value. One thread: with
 # four, the run with 82,000 forced nets hit "a turn of policy did not end"
 # and restarted alone, and took 162 s against 92 s.
-GL_SIM_SEEDED = poppy sim --seed 1 --threads 1 -nospecify -initreg random:7 --top
+GL_SIM_SEEDED = poppy sim --seed 1 --threads 1 --build-threads 4 -nospecify -initreg random:7 --top
