@@ -21,7 +21,7 @@ SYNTH_DIR := build/synth
 NETLIST   := $(SYNTH_DIR)/fcvt.v
 
 .PHONY: all rtl lint bench units bist-stuck synth synth-timing equiv equiv-place model tools-check \
-        place early check ci signoff handoff clean FORCE
+        place early check ci signoff signoff-checks handoff clean FORCE
 
 all: synth
 
@@ -156,9 +156,55 @@ ci: | build
 	$(MAKE) early
 	$(MAKE) check
 
+# ==========================================================================
+# Gate-level checks of the final netlist
+# ==========================================================================
+
+FINAL_DIR     ?= build/flow/results/asap7/fcvt/base
+FINAL_NETLIST ?= $(FINAL_DIR)/6_final.v
+FINAL_DEF     ?= $(FINAL_DIR)/6_final.def
+GL_DIR        ?= build/gl
+GL_CHECK       = GL_SIM="$(GL_SIM)" GL_SIM_SEEDED="$(GL_SIM_SEEDED)" python3 checks/gl_check.py
+
+.PHONY: gl gl-scan gl-iso gl-reset gl-bist gl-cases
+
+gl: gl-scan gl-iso gl-reset gl-bist
+
+gl-scan gl-iso gl-reset gl-bist: gl-%: | build
+	$(GL_CHECK) $* --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --work $(GL_DIR)/$*
+
+# each gate-level check on its bad input, which must fail for the reason given
+gl-cases: | build
+	mkdir -p $(GL_DIR)
+	! $(GL_CHECK) scan --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --work $(GL_DIR)/case_scan \
+	    --edit tests/cases/gl_scan_icg_se.edit > $(GL_DIR)/case_scan.log 2>&1
+	grep -q 'chain 0: scan_out' $(GL_DIR)/case_scan.log
+	! $(GL_CHECK) iso --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --work $(GL_DIR)/case_iso \
+	    --edit tests/cases/gl_iso_clamp_open.edit > $(GL_DIR)/case_iso.log 2>&1
+	grep -q 'u_iso.g_clamp\[0\].u_clamp.u_and (reads the switched domain)' $(GL_DIR)/case_iso.log
+	! $(GL_CHECK) reset --netlist $(FINAL_NETLIST) --work $(GL_DIR)/case_reset \
+	    --edit tests/cases/gl_reset_no_sync.edit > $(GL_DIR)/case_reset.log 2>&1
+	grep -q 'unknown control output' $(GL_DIR)/case_reset.log
+	! $(GL_CHECK) bist --netlist $(FINAL_NETLIST) --work $(GL_DIR)/case_bist \
+	    --swap-model tests/cases/gl_fakeregfile_64x64_stuck.v > $(GL_DIR)/case_bist.log 2>&1
+	grep -q 'BIST_RESULT is 0000001f, 00000000 expected' $(GL_DIR)/case_bist.log
+	@echo "PASS gl-cases"
+
+# ==========================================================================
+# Whole sign-off
+# ==========================================================================
+
+# The project's own checks run after the sign-off command even when it
+# fails, and the target fails if either does.
 signoff: | build
+	$(MAKE) synth
 	$(MAKE) flow-final
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: gl units bist-stuck
 
 handoff: signoff
 	$(MAKE) flow-handoff
