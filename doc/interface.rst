@@ -143,14 +143,14 @@ Beat  Bits            Field
 
 Table 6 gives the flit header.
 
-==========  =========  =====================================================
-Bits        Field      Values
-==========  =========  =====================================================
-H[1:0]      kind       0 idle, 1 protocol, 2 replay start, 3 reserved
-H[2s+3:2s+2] format s  for slot s = 0 to 3: 0 empty, 1 header slot,
-                       2 data chunk, 3 reserved (read as empty)
-H[15:10]    reserved   ignored
-==========  =========  =====================================================
+============  =========  =====================================================
+Bits          Field      Values
+============  =========  =====================================================
+H[1:0]        kind       0 idle, 1 protocol, 2 replay start, 3 reserved
+H[2s+3:2s+2]  format s   for slot s = 0 to 3: 0 empty, 1 header slot,
+                         2 data chunk, 3 reserved (read as empty)
+H[15:10]      reserved   ignored
+============  =========  =====================================================
 
 Only protocol flits are counted and acknowledged. An idle flit or a
 reserved kind with a good CRC is dropped. A replay-start flit carries in
@@ -186,17 +186,17 @@ Position      Contents
 
 Table 8 gives the flit header and the two format fields.
 
-===================  =========  ===================================================
-Field                Bits       Values
-===================  =========  ===================================================
-sequence number      pos 0 [9:0]     0 to 1023, one more than the last new flit
-protocol             pos 0 [10]      1 for a protocol flit; 0 idle
-reserved             pos 0 [127:11]  zero
-formats of half 0    pos 7 [111:96]  2 bits for each of positions 1 to 7 from bit 96
-                                     up (0 empty, 1 header slot, 2 data chunk);
-                                     bits [111:110] zero
-formats of half 1    pos 15 [111:96] 2 bits for each of positions 8 to 15 from bit 96
-===================  =========  ===================================================
+===================  ===============  ===================================================
+Field                Bits             Values
+===================  ===============  ===================================================
+sequence number      pos 0 [9:0]      0 to 1023, one more than the last new flit
+protocol             pos 0 [10]       1 for a protocol flit; 0 idle
+reserved             pos 0 [127:11]   zero
+formats of half 0    pos 7 [111:96]   2 bits for each of positions 1 to 7 from bit 96
+                                      up (0 empty, 1 header slot, 2 data chunk);
+                                      bits [111:110] zero
+formats of half 1    pos 15 [111:96]  2 bits for each of positions 8 to 15 from bit 96
+===================  ===============  ===================================================
 
 Positions 7 and 15 hold no data chunk. The CRC of a half uses the
 polynomial and rules of section 3 over the half's 1008 bits other than its
@@ -329,35 +329,35 @@ three ``pclk`` cycles with ``apb_pready`` low, since it is carried out on
 
 Table 9 lists the registers.
 
-=======  ================  ====  =========  ===============================================
-Address  Name              Type  Reset      Fields
-=======  ================  ====  =========  ===============================================
-0x000    CTRL              RW    0x0        [0] MODE_REQ (0 convert, 1 bypass);
-                                            [1] POWER_REQ; [2] CRD_LOAD (reads 0);
-                                            [3] LINK_CLEAR (reads 0); [8] BIST_START (reads 0)
-0x004    STATUS            RO    --         [0] MODE (active); [1] POWER_ON;
-                                            [2] PGOOD (synchronized); [3] CRD_AT_LIMIT;
-                                            [4] LINK_FAILED; [5] BIST_BUSY; [6] BIST_DONE;
-                                            [7] BIST_FAIL; [11:8] power state
-0x008    FILL_TIMER        RW    0x0        [7:0] cycles a beat may wait for more messages
-0x00C    RETRY_CFG         RW    0x40200    [11:0] TIMEOUT cycles (0: none);
-                                            [19:16] TRIES (0 is taken as 1)
-0x010    CRD_LIMIT0        RW    0x20       [7:0] fabric credit limit of class 0
-0x014    CRD_LIMIT1        RW    0x20       class 1
-0x018    CRD_LIMIT2        RW    0x20       class 2
-0x01C    CRD_LIMIT3        RW    0x20       class 3
-0x020    CRD_LIMIT4        RW    0x20       class 4
-0x030    CRD_COUNT0        RO    --         [7:0] counter of record of class 0
-0x034    CRD_COUNT1        RO    --         class 1
-0x038    CRD_COUNT2        RO    --         class 2
-0x03C    CRD_COUNT3        RO    --         class 3
-0x040    CRD_COUNT4        RO    --         class 4
-0x050    CRC_ERRORS        RW    0x0        [15:0] flits (convert) or halves (bypass)
-                                            with a bad CRC, saturating
-0x054    RETRIES           RW    0x0        [15:0] retry requests sent, saturating
-0x060    BIST_RESULT       RO    0x0        [11:0] failing macros (Table 10)
-0x07C    ID                RO    0x46435654 block identifier
-=======  ================  ====  =========  ===============================================
+=======  ================  ====  ==========  ===============================================
+Address  Name              Type  Reset       Fields
+=======  ================  ====  ==========  ===============================================
+0x000    CTRL              RW    0x0         [0] MODE_REQ (0 convert, 1 bypass);
+                                             [1] POWER_REQ; [2] CRD_LOAD (reads 0);
+                                             [3] LINK_CLEAR (reads 0); [8] BIST_START (reads 0)
+0x004    STATUS            RO    --          [0] MODE (active); [1] POWER_ON;
+                                             [2] PGOOD (synchronized); [3] CRD_AT_LIMIT;
+                                             [4] LINK_FAILED; [5] BIST_BUSY; [6] BIST_DONE;
+                                             [7] BIST_FAIL; [11:8] power state
+0x008    FILL_TIMER        RW    0x0         [7:0] cycles a beat may wait for more messages
+0x00C    RETRY_CFG         RW    0x40200     [11:0] TIMEOUT cycles (0: none);
+                                             [19:16] TRIES (0 is taken as 1)
+0x010    CRD_LIMIT0        RW    0x20        [7:0] fabric credit limit of class 0
+0x014    CRD_LIMIT1        RW    0x20        class 1
+0x018    CRD_LIMIT2        RW    0x20        class 2
+0x01C    CRD_LIMIT3        RW    0x20        class 3
+0x020    CRD_LIMIT4        RW    0x20        class 4
+0x030    CRD_COUNT0        RO    --          [7:0] counter of record of class 0
+0x034    CRD_COUNT1        RO    --          class 1
+0x038    CRD_COUNT2        RO    --          class 2
+0x03C    CRD_COUNT3        RO    --          class 3
+0x040    CRD_COUNT4        RO    --          class 4
+0x050    CRC_ERRORS        RW    0x0         [15:0] flits (convert) or halves (bypass)
+                                             with a bad CRC, saturating
+0x054    RETRIES           RW    0x0         [15:0] retry requests sent, saturating
+0x060    BIST_RESULT       RO    0x0         [11:0] failing macros (Table 10)
+0x07C    ID                RO    0x46435654  block identifier
+=======  ================  ====  ==========  ===============================================
 
 Table 10 numbers the macros for BIST.
 

@@ -75,7 +75,7 @@ synthesis, at ``LANES`` = 4.
      - 1,200
    * - ``fcvt_hdrq`` (5)
      - SW
-     - head and tail FIFOs of eight words in flip-flops, macro between
+     - head FIFO of 8 and tail FIFO of 16 words in flip-flops, macro between
      - 5 x ``fakeregfile_64x64``
      - 16,500
      - 5,300
@@ -197,14 +197,14 @@ queues, lane 0 first, and up to two chunks a cycle into the data queue. A
 flit with at most 2 x ``LANES`` messages and four chunks therefore takes
 two cycles, and a denser flit takes one cycle for every ``LANES`` messages.
 The unpacker stalls while a queue reports too little space for the cycle's
-words. Each queue's space report is registered and gives the words that it
-can take in the next cycle.
+words. Each queue's space report is registered and bounds the words
+written in the cycle in which it is seen and the next one together.
 
 2.3 Header queues
 -----------------
 
 Each class has one header queue. A queue holds a head FIFO of eight words
-in flip-flops, a tail FIFO of eight words in flip-flops and the 64x64
+in flip-flops, a tail FIFO of 16 words in flip-flops and the 64x64
 register file between them. The packer reads the eight head entries
 directly, up to two slots' worth a cycle. Table 2 gives the path of a word.
 
@@ -217,24 +217,36 @@ directly, up to two slots' worth a cycle. Table 2 gives the path of a word.
    * - macro empty, head not full
      - straight to the head, visible to the packer in the next cycle
    * - macro empty, head full
-     - to the tail, and on to the head as the head drains
-   * - head and tail full, or macro not empty
+     - to the tail, and on to the head as the head drains; a word follows
+       a tail that drains whole in the same cycle straight into the head
+   * - macro not empty, or macro empty with a stalled head (below)
      - to the tail, which writes its oldest word into the macro, one a
        cycle, while the macro refills the head one word a cycle
 
-A short stall is one whose backlog fits in the two FIFOs (16 words). It
-never uses the macro. At 2 x ``LANES`` messages of one class a flit, which
-is four words a cycle, a credit gap of four cycles is short. After a
-longer stall the macro holds words, and the class then passes one word a
+A short stall is one whose backlog fits in the two FIFOs. It never uses
+the macro. At 2 x ``LANES`` messages of one class a flit, which is three
+words a cycle at ``LANES`` = 3, the head holds six words in steady traffic,
+because the pop is registered and two cycles of writes stand in it. A
+credit gap of up to four cycles then passes without stalling the
+unpacker, and one of up to six cycles without using the macro (DR-02).
+The tail spills into an empty macro only when it can no longer take a
+lane group and the head has stood full without a pop for seven cycles,
+so that a stalled class still fills its queue to within ``LANES`` - 1
+words of its 88. Other classes wait seven cycles behind it, and then only
+for the flits that carry its messages, at one word of it a cycle. The
+link credits of a class (64 words, or 32 lines for classes 1 and 4) stay
+below the queue's capacity, so a class that the fabric stops cannot stop
+the unpacker for good (DR-04). After a longer stall the macro holds words, and the class then passes one word a
 cycle, the rate of the macro's one read and one write port, until the
 macro is empty. While such a class still receives more than one word a
 cycle, its tail fills, its space report falls, the unpacker stalls and the
 flit buffer fills. The flits that then find the flit buffer full are
 discarded and replayed by the device (section 4.1), so no message is lost.
 
-A popped entry keeps its value in the next cycle, so that the packer's
-crossbar can read it there. Each popped word of classes 0, 2 and 3 returns
-one link credit.
+The packer drives the pop from a register, in the cycle in which its
+crossbar reads the popped entries. The queue applies the pop in that cycle
+and gives the freed entries to the same cycle's moves. Each popped word of
+classes 0, 2 and 3 returns one link credit.
 
 2.4 Data queue
 --------------
@@ -1065,9 +1077,16 @@ freeze from the synthesized area.
      - 36,020
 
 The estimate gives a die of about 268 by 134 um (35,910 um2). The first
-synthesis gave 21,847 um2 of cells, so with the macros the flow's outline
-is 287.8 by 143.9 um (run record place_fcvt). The outline is fixed at RTL
-freeze from the netlist of that time.
+synthesis gave 21,847 um2 of cells, so with the macros the first outline
+was 287.8 by 143.9 um (run record place_fcvt).
+
+The RTL was frozen on 2026-12-24 (README, section 1). Synthesis of the
+frozen RTL gives 104,657 cells, 22,008 of them flip-flops, and
+23,519.4 um2 with the macros. At 54% the core needs 43,554 um2. With rows of 0.27 um, sites of
+0.054 um and 1.08 um between core and die, a 2:1 core of 545 rows is
+296.46 by 147.15 um (43,624 um2, 53.9%), and the die is 298.62 by
+149.31 um. Later RTL changes need a failing test, a report or a review
+behind them.
 
 12.2 Regions
 ------------

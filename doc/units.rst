@@ -94,8 +94,9 @@ stage starts at a flip-flop.
 ====================  ===  =====  ==================================================
 ``ck_valid``          in   1
 ``ck_flit``           in   528
-``fb_space``          out  1      registered; a flit can be taken in this cycle and
-                                  the next
+``fb_space``          out  1      registered; a flit can be taken in this cycle or
+                                  the next (the CRC check accepts at most one
+                                  every two cycles)
 ``fb_valid``          out  1      head flit present
 ``fb_flit``           out  528
 ``up_done``           in   1      the unpacker has finished the head flit
@@ -126,11 +127,16 @@ takes two cycles. It stalls when a queue reports too little space.
 2.5 fcvt_hdrq (SW, parameters CLASS and LANES, five instances)
 --------------------------------------------------------------
 
-A head FIFO of eight words in flip-flops, a tail FIFO of eight words in
+A head FIFO of eight words in flip-flops, a tail FIFO of 16 words in
 flip-flops, and the 64x64 macro between them. Words pass tail to macro to
 head; while the macro is empty, words go straight to the head (or to the
 tail when the head is full), so that a short stall never uses the macro. A
 word written into an empty queue is visible at the head in the next cycle.
+New words follow a tail that drains whole into the head in the same cycle.
+While the macro holds words, the tail writes its oldest word into it every
+cycle. With the macro empty the tail spills into it only when it cannot take a
+lane group and the head has stood full without a pop for seven cycles.
+``space`` is the tail's free room, at most 15.
 
 ====================  ===  =====  ==================================================
 ``wr_count``          in   4      words written (0 to LANES)
@@ -298,7 +304,7 @@ only the skid's enables.
 ``eg_take``           out  1      to the packer
 ``eg_take_bp``        out  1      to the bypass
 ``eg_idle``           out  1      no flit being sent or replayed
-``tx_*``              ports
+``tx_*``                           the block's tx ports
 ====================  ===  =====  ==================================================
 
 2.11 fcvt_apb, fcvt_power, fcvt_iso, fcvt_mbist, fcvt_mbist_ctl (AO)
@@ -354,21 +360,21 @@ first beat of its flit is on ``tx_data``. Table 1 gives each unit's share,
 13 cycles in all against the limit of 17. A unit may not take more than its
 share without a new budget.
 
-==============================================  =====  =========
-Step                                            Unit   Cycles
-==============================================  =====  =========
-port register (``in_*`` valid)                  ingress  1
-second beat, when the message ends in the first crc68    1
-CRC check, two stages (``ck_valid``)            crc68    2
-flit buffer when empty                          flitbuf  1
-slot decode, lane extract, class steering       unpack   2
-head FIFO register (``hd_count`` seen)          hdrq     1
-close-or-wait and slot pick                     pack     1
-slot crossbar into the open beat                pack     1
-beat forwarded to the egress (``pk_valid``)     pack     1
-clamp, egress register, sequence and CRC        egress   1
-output register (``tx_data``)                   egress   1
-==============================================  =====  =========
+================================================  =======  ======
+Step                                              Unit     Cycles
+================================================  =======  ======
+port register (``in_*`` valid)                    ingress  1
+second beat, when the message ends in the first   crc68    1
+CRC check, two stages (``ck_valid``)              crc68    2
+flit buffer when empty                            flitbuf  1
+slot decode, lane extract, class steering         unpack   2
+head FIFO register (``hd_count`` seen)            hdrq     1
+close-or-wait and slot pick                       pack     1
+slot crossbar into the open beat                  pack     1
+beat forwarded to the egress (``pk_valid``)       pack     1
+clamp, egress register, sequence and CRC          egress   1
+output register (``tx_data``)                     egress   1
+================================================  =======  ======
 
 The bypass latency is fixed at 8 cycles: beat 0 is on ``rx_data`` in cycle
 0 and on ``tx_data`` in cycle 8 when the egress is free and ``tx_ready`` is
