@@ -33,50 +33,109 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
             OPENROAD_EXE=$(FLOW_LAYPNR)
 
-# Without -o on the copied netlist, every call would take the netlist in
-# again and redo all stages.
-FLOW_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-
 FLOW_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
               2_4_floorplan_pdn 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop \
               3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
 
-.PHONY: flow-synth flow-place flow-defs flow-picture flow-ir flow-bumps flow-sources flow-timing \
-        flow-check flow-check-bad flow-handoff flow-clean
+.PHONY: flow-stamps flow-synth flow-place flow-defs flow-picture flow-ir flow-bumps flow-sources \
+        flow-timing flow-check flow-check-bad flow-handoff flow-clean
 
 $(FLOW_WORK):
 	mkdir -p $@
 
-# The stock flow does not follow the hooks that its hooks source, so any
-# change to the layout scripts starts the run again.
-FLOW_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl regions.tcl domains.tcl \
-             floorplan.tcl pins.tcl taps.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
-             fence_cells.tcl place_report.tcl io_regions.tcl enable_trees.tcl \
-             modes.tcl place_repair.tcl keep_cells.tcl)
+# --------------------------------------------------------------------------
+# Stage stamps
+# --------------------------------------------------------------------------
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_HOOKS) | $(FLOW_WORK)
-	rm -f $(FLOW_RESULTS)/1_*
-	$(FLOW_ORFS) synth
+# A step runs again when the content of its inputs changes, never for a
+# date alone. Each step's stamp holds a hash of its own inputs and of the
+# stamp before it, so that a change reaches every later step. A stamp that
+# differs removes the results of its step, and the next steps' stamps then
+# remove theirs. The stock flow's own prerequisites among these files are
+# held old (-o), so that it decides on its results alone.
+FLOW_STAMPS = $(FLOW_WORK)/stamps/asap7/fcvt/$(FLOW_VARIANT)
 
-flow-synth: $(FLOW_RESULTS)/1_synth.odb
+FLOW_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+             3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+             4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_final
+
+flow_hooks = $(addprefix $(FLOW_ROOT)/flow/,$(1))
+
+FLOW_INPUTS_1_synth               = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk
+FLOW_INPUTS_2_1_floorplan         = $(call flow_hooks,pins.tcl scan_swap.tcl)
+FLOW_INPUTS_2_2_floorplan_macro   = $(call flow_hooks,floorplan.tcl regions.tcl domains.tcl io_regions.tcl \
+                                    keep_cells.tcl)
+FLOW_INPUTS_2_3_floorplan_tapcell = $(call flow_hooks,taps.tcl)
+FLOW_INPUTS_2_4_floorplan_pdn     = $(call flow_hooks,pdn.tcl pdn_join.tcl)
+FLOW_INPUTS_3_1_place_gp_skip_io  = $(call flow_hooks,scan_stitch.tcl)
+FLOW_INPUTS_3_2_place_iop         = $(call flow_hooks,pins.tcl)
+FLOW_INPUTS_3_4_place_resized     = $(call flow_hooks,enable_trees.tcl modes.tcl domains.tcl)
+FLOW_INPUTS_3_5_place_dp          = $(call flow_hooks,place_repair.tcl modes.tcl fence_cells.tcl domains.tcl \
+                                    place_report.tcl)
+FLOW_INPUTS_4_1_cts               = $(call flow_hooks,clock_trees.tcl scan_reorder.tcl cts_repair.tcl modes.tcl \
+                                    macro_hold.tcl fence_cells.tcl domains.tcl place_report.tcl)
+FLOW_INPUTS_5_1_grt               = $(call flow_hooks,grt_layers.tcl route_repair.tcl modes.tcl macro_hold.tcl \
+                                    fence_cells.tcl domains.tcl place_report.tcl)
+FLOW_INPUTS_6_final               = $(call flow_hooks,final_prepare.tcl supplies.tcl layer_rc.tcl domains.tcl \
+                                    eco.tcl macro_hold.tcl)
+
+FLOW_OUTPUTS_1_synth               = 1_*
+FLOW_OUTPUTS_2_1_floorplan         = 2_1_*
+FLOW_OUTPUTS_2_2_floorplan_macro   = 2_2_*
+FLOW_OUTPUTS_2_3_floorplan_tapcell = 2_3_*
+FLOW_OUTPUTS_2_4_floorplan_pdn     = 2_4_* 2_floorplan.*
+FLOW_OUTPUTS_3_1_place_gp_skip_io  = 3_1_*
+FLOW_OUTPUTS_3_2_place_iop         = 3_2_*
+FLOW_OUTPUTS_3_3_place_gp          = 3_3_*
+FLOW_OUTPUTS_3_4_place_resized     = 3_4_*
+FLOW_OUTPUTS_3_5_place_dp          = 3_5_* 3_place.*
+FLOW_OUTPUTS_4_1_cts               = 4_*
+FLOW_OUTPUTS_5_1_grt               = 5_1_* route.guide
+FLOW_OUTPUTS_5_2_route             = 5_2_*
+FLOW_OUTPUTS_5_3_fillcell          = 5_3_* 5_route.*
+FLOW_OUTPUTS_6_final               = 6_*
+
+flow-stamps: | $(FLOW_WORK)
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_RESULTS)
+	@stamp=; $(foreach step,$(FLOW_STEPS), \
+	    sums=$$($(if $(strip $(FLOW_INPUTS_$(step))),sha256sum $(FLOW_INPUTS_$(step)),true)) || \
+	        { echo "flow-stamps: an input of $(step) cannot be read"; exit 1; }; \
+	    stamp=$$(printf '%s\n%s\n' "$$stamp" "$$(echo "$$sums" | cut -c1-64)" | sha256sum | cut -c1-64); \
+	    if [ "$$(cat $(FLOW_STAMPS)/$(step) 2>/dev/null)" != "$$stamp" ]; then \
+	        echo "flow-stamps: $(step) changed, its results are removed"; \
+	        (cd $(FLOW_RESULTS) && rm -f $(FLOW_OUTPUTS_$(step))); \
+	        echo "$$stamp" > $(FLOW_STAMPS)/$(step); \
+	    fi;)
+
+# The copied netlist and the hooks that the stock flow lists among its
+# prerequisites
+FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
+            $(addprefix -o ,$(call flow_hooks,pins.tcl floorplan.tcl taps.tcl pdn.tcl grt_layers.tcl))
+
+# $(call flow_written,SOURCE,TARGET,COMMAND) runs COMMAND when TARGET is
+# missing or was written from another content of SOURCE (TARGET.sha256).
+flow_written = sum=$$(sha256sum $(1) | cut -c1-64) && test -n "$$sum" || exit 1; \
+               if [ ! -f $(2) ] || [ "$$(cat $(2).sha256 2>/dev/null)" != "$$sum" ]; then \
+                   $(3) && echo "$$sum" > $(2).sha256 || exit 1; \
+               fi
+
+flow_write_def = $(call flow_written,$(1),$(1).def,ODB_FILE=$(1) DEF_FILE=$(1).def \
+                 $(FLOW_LAYPNR) -exit -no_init -threads 8 $(FLOW_HOME)/scripts/write_def.tcl \
+                 > $(FLOW_LOGS)/$(notdir $(1)).def.log 2>&1)
+
+flow-synth: flow-stamps
+	test -f $(FLOW_RESULTS)/1_synth.odb || $(FLOW_ORFS) synth
 
 flow-place: flow-synth
-	$(FLOW_ORFS) $(FLOW_KEEP_SYNTH) place
+	$(FLOW_ORFS) $(FLOW_KEEP) place
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-defs
-	test $(PLACED_NETLIST) -nt $(PLACED_ODB) || \
-	    ODB_FILE=$(PLACED_ODB) VERILOG_FILE=$(PLACED_NETLIST) \
+	@$(call flow_written,$(PLACED_ODB),$(PLACED_NETLIST),ODB_FILE=$(PLACED_ODB) VERILOG_FILE=$(PLACED_NETLIST) \
 	    $(FLOW_LAYPNR) -exit -no_init -threads 8 $(FLOW_HOME)/scripts/write_verilog.tcl \
-	    > $(FLOW_LOGS)/3_place.verilog.log 2>&1
+	    > $(FLOW_LOGS)/3_place.verilog.log 2>&1)
 
 # A DEF of every stage, for OpenROAD, sign-off and the pictures
 flow-defs:
-	for stage in $(FLOW_STAGES); do \
-	    test -f $(FLOW_RESULTS)/$$stage.odb || exit 1; \
-	    test $(FLOW_RESULTS)/$$stage.odb.def -nt $(FLOW_RESULTS)/$$stage.odb || \
-	        ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.odb.def \
-	        $(FLOW_LAYPNR) -exit -no_init -threads 8 $(FLOW_HOME)/scripts/write_def.tcl \
-	        > $(FLOW_LOGS)/$$stage.def.log 2>&1 || exit 1; \
-	done
+	@$(foreach stage,$(FLOW_STAGES),$(call flow_write_def,$(FLOW_RESULTS)/$(stage).odb);)
 
 # --------------------------------------------------------------------------
 # Pictures (OpenROAD's viewer; laypnr draws none)
@@ -160,48 +219,44 @@ flow-check-bad:
 # Clock trees, routing and the final layout
 # --------------------------------------------------------------------------
 
-# The stock flow follows its databases alone, so a stage whose own hooks
-# changed is removed here with every stage after it, and runs again.
-FLOW_CTS_HOOKS   = $(addprefix $(FLOW_ROOT)/flow/,clock_trees.tcl cts_repair.tcl)
-FLOW_GRT_HOOKS   = $(addprefix $(FLOW_ROOT)/flow/,route_repair.tcl)
-FLOW_FINAL_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,final_prepare.tcl supplies.tcl layer_rc.tcl)
-
-# $(call flow_stale,DATABASE,HOOKS,FILES)
-flow_stale = for hook in $(2); do \
-                 if test $$hook -nt $(FLOW_RESULTS)/$(1); then \
-                     (cd $(FLOW_RESULTS) && rm -f $(3)); break; \
-                 fi; \
-             done
-
 ROUTED_DEF     = $(FLOW_RESULTS)/6_final.def
 ROUTED_GDS     = $(FLOW_RESULTS)/6_final.gds
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-congestion flow-route-picture
+.PHONY: flow-cts flow-grt flow-route flow-final flow-eco flow-congestion flow-route-picture
 
 flow-cts: flow-place
-	$(call flow_stale,4_1_cts.odb,$(FLOW_CTS_HOOKS),4_* 5_* 6_* route.guide)
-	$(FLOW_ORFS) $(FLOW_KEEP_SYNTH) cts
+	$(FLOW_ORFS) $(FLOW_KEEP) cts
 
 flow-grt: flow-cts
-	$(call flow_stale,5_1_grt.odb,$(FLOW_GRT_HOOKS),5_* 6_* route.guide)
-	$(FLOW_ORFS) $(FLOW_KEEP_SYNTH) grt
-	test $(FLOW_RESULTS)/5_1_grt.odb.def -nt $(FLOW_RESULTS)/5_1_grt.odb || \
-	    ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb DEF_FILE=$(FLOW_RESULTS)/5_1_grt.odb.def \
-	    $(FLOW_LAYPNR) -exit -no_init -threads 8 $(FLOW_HOME)/scripts/write_def.tcl \
-	    > $(FLOW_LOGS)/5_1_grt.def.log 2>&1
+	$(FLOW_ORFS) $(FLOW_KEEP) grt
+	@$(call flow_write_def,$(FLOW_RESULTS)/5_1_grt.odb)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-congestion
 
 # Detailed routing, antenna repair and fill
 flow-route: flow-grt
-	$(FLOW_ORFS) $(FLOW_KEEP_SYNTH) route
+	$(FLOW_ORFS) $(FLOW_KEEP) route
 
 # Final report, DEF, netlist and the GDS merged from the routed database
 flow-final: flow-route
-	$(call flow_stale,6_final.odb,$(FLOW_FINAL_HOOKS),6_*)
-	$(FLOW_ORFS) $(FLOW_KEEP_SYNTH) finish
+	$(FLOW_ORFS) $(FLOW_KEEP) finish
 	test -s $(ROUTED_DEF) && test -s $(ROUTED_GDS) && test -s $(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-route-picture
+
+# Setup and hold repair on the routed layout with the final report's
+# extraction, then the final views again. The stock runner's exit status
+# is lost in its pipe, so the log's last line tells.
+FLOW_ECO_LOG = $(FLOW_LOGS)/6_0_eco.log
+
+flow-eco: flow-final
+	$(FLOW_ORFS) $(FLOW_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	@grep -E '^eco:|Timing by mode|^  (convert|bypass|shift|bist) ' $(FLOW_ECO_LOG)
+	@if grep -q '^eco: written' $(FLOW_ECO_LOG); then \
+	    $(FLOW_ORFS) $(FLOW_KEEP) do-6_report do-gds && \
+	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-route-picture; \
+	elif ! grep -q '^eco: nothing to change' $(FLOW_ECO_LOG); then \
+	    echo "flow-eco: the ECO did not finish, see $(FLOW_ECO_LOG)"; exit 1; \
+	fi
 
 # Routed wire of the global routes against the tracks, per gcell
 FLOW_CONGESTION ?= $(FLOW_ROOT)/runs/congestion_fcvt.png
@@ -223,9 +278,84 @@ flow-route-picture:
 	convert $(FLOW_LOGS)/route_full.png -resize 900x -colors 64 $(FLOW_ROUTE_PICTURE)
 	test -s $(FLOW_ROUTE_PICTURE)
 
+# --------------------------------------------------------------------------
+# Checks of the final layout
+# --------------------------------------------------------------------------
+
+include $(FLOW_ROOT)/flow/limits.mk
+
+FLOW_CHECK_CASES = $(FLOW_ROOT)/tests/cases
+FLOW_LEF_DIR     = $(FLOW_HOME)/platforms/asap7/lef
+flow_print       = $$($(FLOW_ORFS) -s print-$(1) | sed 's/^[^:]*: //')
+
+# Skew and insertion delay follow the trees alone, which are the same in
+# every mode, so they are timed in the first mode; the clock-pin slew is
+# judged in every mode when the constraints limit it.
+FLOW_CHECK_MODES = $(if $(shell grep -l -e '-clock_path' $(FLOW_SDC)),$(FLOW_MODES),convert)
+
+.PHONY: flow-check-final flow-check-slvt flow-check-regions flow-check-clocks flow-check-final-bad
+
+flow-check-slvt:
+	python3 $(FLOW_ROOT)/flow/check_slvt.py $(or $(CHECK_NETLIST),$(ROUTED_NETLIST)) $(FCVT_SLVT_MAX_PCT)
+
+flow-check-regions:
+	python3 $(FLOW_ROOT)/flow/check_regions.py $(or $(CHECK_LAYOUT),$(ROUTED_DEF)) $(FLOW_LEF_DIR) \
+	    $(FCVT_REGION_APART_PCT)
+
+flow-check-clocks:
+	@lefs="$(call flow_print,TECH_LEF) $(call flow_print,SC_LEF) $(call flow_print,ADDITIONAL_LEFS)"; \
+	failed=0; \
+	for corner in slow fast typ; do \
+	    case $$corner in \
+	        slow) libs="$(call flow_print,SLOW_LIB_FILES)";; \
+	        fast) libs="$(call flow_print,FAST_LIB_FILES)";; \
+	        typ)  libs="$(call flow_print,FCVT_TYP_LIB_FILES)";; \
+	    esac; \
+	    for mode in $(FLOW_CHECK_MODES); do \
+	        CHECK_DEF=$(or $(CHECK_LAYOUT),$(ROUTED_DEF)) \
+	        CHECK_SPEF=$(or $(CHECK_SPEF),$(FLOW_RESULTS)/6_final.spef) \
+	        CHECK_SDC=$(or $(CHECK_SDC),$(FLOW_SDC)) CHECK_LIBS="$$libs" CHECK_LEFS="$$lefs" \
+	        CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	        CHECK_SKEW_PS=$(FCVT_CLOCK_SKEW_PS) CHECK_INSERTION_PS=$(FCVT_CLOCK_INSERTION_PS) \
+	            $(FLOW_OPENROAD) -exit -no_init -threads 4 $(FLOW_ROOT)/flow/check_clocks.tcl \
+	            > $(FLOW_LOGS)/check_clocks_$${corner}_$$mode.log 2>&1 || failed=1; \
+	        grep -E '^(PASS|FAIL|NOTE) check_clocks' $(FLOW_LOGS)/check_clocks_$${corner}_$$mode.log \
+	            || { echo "FAIL check_clocks: $$corner $$mode printed no verdict"; failed=1; }; \
+	    done; \
+	done; \
+	exit $$failed
+
+# Every check runs, and the target fails if any of them does.
+flow-check-final:
+	@failed=0; \
+	for check in flow-check-slvt flow-check-regions flow-check-clocks; do \
+	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# Each check must fail on its own bad case, and the target fails if one
+# passes.
+flow-check-final-bad:
+	@mkdir -p $(FLOW_LOGS); passed=0; \
+	for check in "flow-check-slvt CHECK_NETLIST=$(FLOW_CHECK_CASES)/pd_slvt_bad.v" \
+	             "flow-check-regions CHECK_LAYOUT=$(FLOW_CHECK_CASES)/pd_regions_bad.def" \
+	             "flow-check-clocks CHECK_LAYOUT=$(FLOW_CHECK_CASES)/pd_clock_bad/clock_bad.def \
+	              CHECK_SPEF=$(FLOW_CHECK_CASES)/pd_clock_bad/clock_bad.spef \
+	              CHECK_SDC=$(FLOW_CHECK_CASES)/pd_clock_bad/clock_bad.sdc" \
+	             "flow-check-clocks CHECK_LAYOUT=$(FLOW_CHECK_CASES)/pd_clock_bad/clock_bad.def \
+	              CHECK_SPEF=$(FLOW_CHECK_CASES)/pd_clock_bad/clock_bad.spef \
+	              CHECK_SDC=$(FLOW_CHECK_CASES)/pd_clock_bad/clock_slew_bad.sdc FCVT_CLOCK_SKEW_PS=1000"; do \
+	    if $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk $$check; then \
+	        echo "flow-check-final-bad: $${check%% *} passed its bad case"; passed=1; \
+	    else \
+	        echo "flow-check-final-bad: $${check%% *} failed its bad case, as it must"; \
+	    fi; \
+	done; \
+	exit $$passed
+
 flow-handoff:
 	@echo "$@: no hand-off views are made yet"; exit 1
 
 flow-clean:
-	rm -rf $(FLOW_WORK)/results/asap7/fcvt/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/fcvt/$(FLOW_VARIANT) \
+	rm -rf $(FLOW_STAMPS) $(FLOW_WORK)/results/asap7/fcvt/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/fcvt/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/reports/asap7/fcvt/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/fcvt/$(FLOW_VARIANT)
