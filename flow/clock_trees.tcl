@@ -174,13 +174,14 @@ proc fcvt_hang_macros {} {
 # --------------------------------------------------------------------------
 
 # The stock step legalizes right after the tree builder, with no hook in
-# between. The builder is wrapped so that the macros are hung and every
-# new cell has its domain before that legalization. (The builder put its
-# buffers inside the fence into PD_SW itself, 465 of 821 on the first run,
-# and left the rest without a group.)
+# between. The builder is wrapped so that the macros are hung, the scan
+# chains follow the leaves and every new cell has its domain before that
+# legalization. (The builder put its buffers inside the fence into PD_SW
+# itself, 465 of 821 on the first run, and left the rest without a group.)
 rename clock_tree_synthesis fcvt_stock_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
     fcvt_stock_clock_tree_synthesis {*}$args
     fcvt_hang_macros
+    source [file join $::fcvt_flow_dir scan_reorder.tcl]
     source [file join $::fcvt_flow_dir fence_cells.tcl]
 }

@@ -64,17 +64,17 @@ export GDS_ALLOW_EMPTY = fake.*
 #               2 x fakeram7_64x256     33.25 x 46.8    3,112.2 um2
 #               1 x fakeram7_256x256    33.25 x 84.0    2,793.0 um2
 #                                                       8,199.2 um2
-#   cells       92,279 cells at LANES = 3              13,683.4 um2
-#   contents                                           21,882.6 um2
-#   core        21,882.6 / 0.54                        40,523   um2
+#   cells       104,645 cells and 12 macros at LANES = 3
+#   contents    synthesis area with the macros         23,519.4 um2
+#   core        23,519.4 / 0.54                        43,554   um2
 #   outline     rows of 0.27 um, sites of 0.054 um and 1.08 um around the
 #               core; a 2:1 die then takes 10 N + 40 sites to N rows.
-#               N = 525 gives a core of 5290 sites by 525 rows,
-#               285.66 x 141.75 um (40,492 um2)
-#   die         287.82 x 143.91 um
-#   utilization 21,882.6 / 40,492 = 54.0%
-export DIE_AREA  = 0 0 287.82 143.91
-export CORE_AREA = 1.08 1.08 286.74 142.83
+#               N = 545 gives a core of 5490 sites by 545 rows,
+#               296.46 x 147.15 um (43,624 um2)
+#   die         298.62 x 149.31 um
+#   utilization 23,519.4 / 43,624 = 53.9%
+export DIE_AREA  = 0 0 298.62 149.31
+export CORE_AREA = 1.08 1.08 297.54 148.23
 
 
 # Switched region (DR-13): the west AO column keeps its width, the east one
@@ -89,7 +89,8 @@ export FCVT_BUMP_PITCH     = 45.0
 export FCVT_BUMP_PAD       = 16.0
 
 # Clamps and the switched domain's clock gate stay as the RTL has them.
-export FCVT_KEEP_CELLS = u_iso.g_clamp*.u_clamp.u_and u_sw_clock_gate.u_icg
+export FCVT_KEEP_CELLS = u_iso.g_clamp*.u_clamp.u_and u_scan_clamp*.u_clamp.u_and \
+                         u_sw_clock_gate.u_icg
 
 # Port registers of the west and east edges stand in strips at least this
 # wide along the die's edge.
@@ -103,10 +104,17 @@ export FCVT_GCELL          = 0.57
 # every 10.8 um; the data queue pairs keep one place on that lattice.
 export FCVT_STRAP_LATTICE  = 10.8
 
+# Place of the first data queue pair on that lattice, from the core's west
+# edge: the place at which both pairs first routed clean
+export FCVT_DATA_PAIR_PHASE = 0.274
+
 export MACRO_PLACEMENT_TCL = $(FCVT_FLOW)/floorplan.tcl
 
-# Band kept free of cells by global placement in front of the macros' pins
+# Band kept free of cells by global placement in front of the macros' pins,
+# and the band beyond it in front of the pending image held to a density
 export FCVT_PIN_FRONT      = 4.0
+export FCVT_IMAGE_FRONT    = 12.0
+export FCVT_IMAGE_DENSITY  = 50
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 1.08
 export IO_CONSTRAINTS      = $(FCVT_FLOW)/pins.tcl
@@ -129,6 +137,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCVT_FLOW)/scan_stitch.tcl
 # ('?' stands for the '$' of the register names.)
 export FCVT_SCAN_EXCLUDE = u_power.iso?_* u_power.pd_req?_*
 export FCVT_SCAN_NO_END  = *_sync.meta?_*
+
+# The switched chains end on the data inputs of the always-on clamps
+# u_scan_clamp[0..3] in front of scan_out[3:0].
+export FCVT_SCAN_CLAMPED_CHAINS = 0 1 2 3
 
 # ==========================================================================
 # Routing layers
@@ -167,10 +179,17 @@ export FCVT_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 # Repair
 # ==========================================================================
 
-# ps, as the Liberty files count time. Sign-off's extracted hold at the
-# fast corner came out up to 27 ps below the flow's figure on global
-# routes, so repair keeps 20 ps in hand.
-export HOLD_SLACK_MARGIN = 20
+# ps, as the Liberty files count time. Near the margin, sign-off's
+# extracted hold at the fast corner came out at most 7.5 ps below the
+# flow's global-route figure on register inputs and 10.7 ps below on macro
+# inputs, so repair keeps 10 ps in hand, and 10 ps more at the macros
+# through their clock pins' hold uncertainty (8 ps in the constraints).
+export HOLD_SLACK_MARGIN           = 10
+export FCVT_MACRO_HOLD_UNCERTAINTY = 18
+
+# The ECO on the routed layout times extracted wires, so it keeps only a
+# little in hand, and only where hold is missed.
+export FCVT_ECO_HOLD_MARGIN        = 3
 
 # ==========================================================================
 # Clock trees
@@ -190,6 +209,7 @@ export FCVT_MACROS_PER_NET     = 3
 # Routing
 # ==========================================================================
 
+export PRE_GLOBAL_ROUTE_TCL    = $(FCVT_FLOW)/grt_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FCVT_FLOW)/route_repair.tcl
 

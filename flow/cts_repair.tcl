@@ -6,6 +6,7 @@
 # so the constraints are read again in every mode with the tree in place.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] macro_hold.tcl]
 
 estimate_parasitics -placement
 fcvt_report_modes "Timing by mode behind the clock trees, before repair (placement wires)"

@@ -62,6 +62,112 @@ foreach inst [$block getInsts] {
 set joined [fcvt_join_switched $unnamed $group]
 
 # --------------------------------------------------------------------------
+# Port cells in the edge strips
+# --------------------------------------------------------------------------
+
+# Port buffers and the hold buffers behind them are new cells without a
+# group, which the legalizer keeps out of the strips. They stood west of
+# the east strip, so that each port path crossed the strip's edge up to
+# three times, and global routing overflowed along that edge (over half
+# of its 204 gcell edges over capacity). A chain of buffers and inverters
+# without a group joins a strip when all its ends are the strip's cells
+# or ports along it.
+set strips {}
+foreach strip_region [$block getRegions] {
+    if {[string match IO_* [$strip_region getName]]} {
+        lappend strips [list [lindex [$strip_region getGroups] 0] [lindex [$strip_region getBoundaries] 0]]
+    }
+}
+
+proc fcvt_port_strip {bterm strips} {
+    set reach [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach strip $strips {
+            set area [lindex $strip 1]
+            if {$x >= [$area xMin] - 2 * $reach && $x <= [$area xMax] + 2 * $reach
+                && $y >= [$area yMin] && $y <= [$area yMax]} {
+                return [lindex $strip 0]
+            }
+        }
+    }
+    return NULL
+}
+
+proc fcvt_is_repeater {inst} {
+    return [expr {[$inst getGroup] eq "NULL" && ![$inst isDoNotTouch]
+                  && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                  && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}}]
+}
+
+proc fcvt_signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set to_strips 0
+if {[llength $strips] > 0} {
+    set strip_groups [lmap strip $strips {lindex $strip 0}]
+    array set seen {}
+    foreach inst [$block getInsts] {
+        if {[info exists seen([$inst getName])] || ![fcvt_is_repeater $inst]} {
+            continue
+        }
+        set chain {}
+        set queue [list $inst]
+        set seen([$inst getName]) 1
+        set strip ""
+        set valid 1
+        while {[llength $queue] > 0} {
+            set cell [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            lappend chain $cell
+            foreach net [fcvt_signal_nets $cell] {
+                foreach bterm [$net getBTerms] {
+                    set end [fcvt_port_strip $bterm $strips]
+                    if {$end eq "NULL" || ($strip ne "" && $end ne $strip)} {
+                        set valid 0
+                    } else {
+                        set strip $end
+                    }
+                }
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {$other eq $cell || [info exists seen([$other getName])]} {
+                        continue
+                    }
+                    if {[fcvt_is_repeater $other]} {
+                        set seen([$other getName]) 1
+                        lappend queue $other
+                        continue
+                    }
+                    set end [$other getGroup]
+                    if {$end eq "NULL" || $end ni $strip_groups || ($strip ne "" && $end ne $strip)} {
+                        set valid 0
+                    } else {
+                        set strip $end
+                    }
+                }
+            }
+        }
+        if {$valid && $strip ne ""} {
+            foreach cell $chain {
+                $strip addInst $cell
+                incr to_strips
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
 # Supplies and positions
 # --------------------------------------------------------------------------
 
@@ -103,4 +209,4 @@ foreach inst [$block getInsts] {
     incr moved_out
 }
 
-puts "fence_cells: $freed cells left the edge strips, $by_name new cells joined PD_SW by name, $joined of [llength $unnamed] unnamed cells by their nets, $moved_out AO cells moved out of the fence"
+puts "fence_cells: $freed cells left the edge strips, $to_strips port cells joined them, $by_name new cells joined PD_SW by name, $joined of [llength $unnamed] unnamed cells by their nets, $moved_out AO cells moved out of the fence"

@@ -129,11 +129,16 @@ foreach queue $queues {
     # macros). Every data queue pair therefore stands at the first pair's
     # place on the lattice that the straps (5.4 um) and the M5 tracks
     # (0.048 um) repeat on, FCVT_STRAP_LATTICE.
+    # The first pair also keeps its place on the lattice counted from the
+    # core's west edge (FCVT_DATA_PAIR_PHASE): on a wider core the channel
+    # put it 4.37 um further east, with a VSS strap 0.53 um in front of the
+    # MY macro's pins, and detailed routing kept 955 violations there.
     if {$queue in $data_queues && $orient eq "R0"} {
-        if {![info exists data_pair_x]} {
-            set data_pair_x $x
-        }
         set lattice [expr {round($::env(FCVT_STRAP_LATTICE) * $dbu)}]
+        if {![info exists data_pair_x]} {
+            set phase [expr {[$core xMin] + round($::env(FCVT_DATA_PAIR_PHASE) * $dbu)}]
+            set data_pair_x [expr {$phase + (($x - $phase) / $lattice) * $lattice}]
+        }
         set x [expr {$data_pair_x + round(double($x - $data_pair_x) / $lattice) * $lattice}]
     }
     place_macro -macro_name [$queue getName] \
@@ -180,6 +185,26 @@ foreach inst [$block getInsts] {
         create_blockage -region [list [um $x1] [um [$box yMin]] [um $x2] [um [$box yMax]]] -soft
     }
 }
+
+# The pending image has about twice the pins per micron of edge of the
+# queue macros (521 on 46.8 um), and global routing still overflowed 8 to
+# 18 um in front of it, on the packer's and the image wrappers' nets. The
+# band beyond the soft one, to FCVT_IMAGE_FRONT um from the pins, holds
+# cells to FCVT_IMAGE_DENSITY percent during global placement
+# (place_repair.tcl removes it before legalization).
+set image_low  [$core yMax]
+set image_high [$core yMin]
+set image_edge ""
+foreach image $images {
+    set box [$image getBBox]
+    set image_low  [expr {min($image_low, [$box yMin])}]
+    set image_high [expr {max($image_high, [$box yMax])}]
+    set image_edge [$box xMin]
+}
+set band_x2 [expr {$image_edge - $front}]
+set band_x1 [expr {$image_edge - round($::env(FCVT_IMAGE_FRONT) * $dbu)}]
+create_blockage -region [list [um $band_x1] [um $image_low] [um $band_x2] [um $image_high]] \
+    -max_density $::env(FCVT_IMAGE_DENSITY)
 
 puts [format "floorplan: queue row pin channels of %.2f um" [um $channel]]
 foreach inst [$block getInsts] {

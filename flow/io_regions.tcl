@@ -74,8 +74,12 @@ foreach inst [$block getInsts] {
     }
 }
 # Each strip is as wide as its cells need at half density, and never
-# narrower than FCVT_IO_STRIP. The east strip also holds the credit unit,
-# whose counters of record stand next to the crd_* port registers (DR-12).
+# narrower than FCVT_IO_STRIP. Its cells are the port registers and one
+# port buffer a port, which the placement adds later and which joins the
+# strip. The east strip also holds the credit unit, whose counters of
+# record stand next to the crd_* port registers (DR-12).
+set port_buffer [[ord::get_db] findMaster $::env(FCVT_PORT_BUFFER)]
+set port_buffer_area [expr {double([$port_buffer getWidth]) * [$port_buffer getHeight]}]
 set dbu [$block getDbUnitsPerMicron]
 set edges [list \
     IO_WEST {rx_*}       {}       west [$core yMin] [$core yMax] \
@@ -84,6 +88,7 @@ set edges [list \
 foreach {name patterns units side y1 y2} $edges {
     set members {}
     set switched 0
+    set ports 0
     foreach bterm [$block getBTerms] {
         set port [$bterm getName]
         set match 0
@@ -95,6 +100,7 @@ foreach {name patterns units side y1 y2} $edges {
         if {!$match} {
             continue
         }
+        incr ports
         foreach inst [port_registers $bterm] {
             if {[$inst getGroup] eq $sw} {
                 incr switched
@@ -114,7 +120,7 @@ foreach {name patterns units side y1 y2} $edges {
         utl::warn FLW 925 "io_regions: $switched switched registers stand next to $patterns ports"
     }
 
-    set strip_area 0.0
+    set strip_area [expr {$ports * $port_buffer_area}]
     foreach inst $members {
         set master [$inst getMaster]
         set strip_area [expr {$strip_area + double([$master getWidth]) * [$master getHeight]}]

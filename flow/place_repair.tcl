@@ -9,6 +9,15 @@
 
 source [file join [file dirname [info script]] modes.tcl]
 
+# The band of limited density in front of the pending image serves global
+# placement only. The legalizer refuses the fixed taps under it, so it is
+# removed before the cells are legalized.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 estimate_parasitics -placement
 fcvt_report_modes "Timing by mode before placement repair (ideal clocks, placement wires)"
 

@@ -7,6 +7,7 @@
 # done here on the routes, in every mode and at both corners.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] macro_hold.tcl]
 
 estimate_parasitics -global_routing
 fcvt_report_modes "Timing by mode on the global routes, before repair"
@@ -21,7 +22,13 @@ repair_timing_helper
 source [file join [file dirname [info script]] fence_cells.tcl]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental
+
+# The incremental update routes only the nets that repair touched, in a
+# few passes, and left one-track overflow at a dozen gcell edges that the
+# first route had cleared. The repaired netlist is routed again in full,
+# with the congestion rounds of a first route.
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 fcvt_report_modes "Timing by mode on the global routes, after repair"

@@ -2,6 +2,8 @@
 # scan_stitch.tcl : scan chains stitched by location
 # ==========================================================================
 
+source [file join [file dirname [info script]] domains.tcl]
+
 set block [ord::get_db_block]
 set sw    [lindex [[$block findRegion PD_SW] getGroups] 0]
 
@@ -147,6 +149,28 @@ proc output_net {inst} {
     return $net
 }
 
+proc scan_clamp {index} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^u_scan_clamp\\\\?\\\[$index\\\\?\\\]\\.u_clamp\\.u_and\$" [$inst getName]]} {
+            return $inst
+        }
+    }
+    utl::error FLW 965 "scan_stitch: chain $index has no clamp u_scan_clamp\[$index\].u_clamp.u_and"
+}
+
+# Each flop keeps its chain and place in the database, so that the chains
+# can be reordered once the clock trees stand.
+proc mark_chain {inst index position} {
+    foreach {name value} [list fcvt_scan_chain $index fcvt_scan_position $position] {
+        set property [odb::dbIntProperty_find $inst $name]
+        if {$property eq "NULL"} {
+            odb::dbIntProperty_create $inst $name $value
+        } else {
+            $property setValue $value
+        }
+    }
+}
+
 for {set index 0} {$index < 8} {incr index} {
     if {![info exists chain($index)]} {
         utl::error FLW 963 "scan_stitch: chain $index has no flops"
@@ -162,15 +186,27 @@ for {set index 0} {$index < 8} {incr index} {
         set previous [odb::dbNet_create $block "scan_in\[$index\]"]
         $scan_in connect $previous
     }
+    set position 0
     foreach inst $chain($index) {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst]
+        mark_chain $inst $index $position
+        incr position
     }
 
-    # The port's constant driver goes with its net.
-    set old_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
+    # A switched chain ends on the data input of its always-on clamp in
+    # front of the port, the other chains on the port itself. The constant
+    # that drove the input or port goes with its net.
+    if {$index in $::env(FCVT_SCAN_CLAMPED_CHAINS)} {
+        set clamp [scan_clamp $index]
+        set data_pin [$clamp findITerm A]
+        set old_net [$data_pin getNet]
+        fcvt_move_pin $data_pin $previous
+    } else {
+        set old_net [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $previous
+    }
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$old_net getITerms] {

@@ -2,8 +2,23 @@
 # fcvt.toml : sign-off configuration of the flit converter
 # ============================================================================
 
-include = "signoff/fcvt.limits.toml"
+include = ["signoff/fcvt.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
+
+# The power run and its window: the full-rate DRS workload in convert mode.
+# The always-on rail's second run takes the bypass workload with -D
+# (runs/power_fcvt.rst).
+[vars]
+workload   = "test=workload"
+power_mode = "convert"
+power_from = "power_from_ns"
+power_to   = "power_to_ns"
+
+[power]
+workload = "$workload"
+mode     = "$power_mode"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 [files]
 synth = "build/synth/fcvt.v"
