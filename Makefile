@@ -195,16 +195,19 @@ gl-cases: | build
 # ==========================================================================
 
 # The project's own checks run after the sign-off command even when it
-# fails, and the target fails if either does.
+# fails, and the target fails if either does. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: | build
 	$(MAKE) synth
 	$(MAKE) flow-final
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: gl units bist-stuck
+signoff-checks: gl units bist-stuck flow-check-final
 
 handoff: signoff
 	$(MAKE) flow-handoff
