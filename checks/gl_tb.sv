@@ -391,7 +391,7 @@ module gl_tb;
     reset_both(8);
     power_up();
     clocks(100);
-    if ($isunknown(probe.ao_state) || $isunknown(outputs)) begin
+    if (probe.any_unknown() || $isunknown(outputs)) begin
       fail($sformatf("already unknown before the power-down: %0d always-on flops or clamp outputs,%s",
                      probe.count_unknown(), unknown_outputs()));
     end
@@ -419,7 +419,7 @@ module gl_tb;
             fail($sformatf("isolation register's QN %b and pd_req %b after power-down, 0 and 0 expected",
                            probe.iso_qn, pd_req));
           end
-          if ($isunknown(probe.ao_state) || $isunknown(outputs)) begin
+          if (probe.any_unknown() || $isunknown(outputs)) begin
             x_cycles++;
             if (x_cycles <= 5) begin
               names = unknown_outputs();
@@ -450,10 +450,21 @@ module gl_tb;
     logic [31:0] status;
     logic [31:0] result;
     string       names;
-    int          x_cycles = 0;
-    int          x_flops  = 0;
+    int          x_cycles  = 0;
+    int          x_flops   = 0;
+    int          watched   = 0;
+    int          unknown;
+    bit          bist_seen = 1'b0;
 
+    // the supply is back at pd_req's rise, with the switched clock still off
     apb(1'b1, 12'h000, 32'h3, status);
+    wait (pd_req === 1'b1);
+    clocks(2);
+    unknown = probe.count_switched_unknown();
+    $display("GL: %0d of %0d switched flops unknown as the supply returns", unknown, probe.SWITCHED_BITS);
+    if (unknown * 2 < probe.SWITCHED_BITS) begin
+      fail("fewer than half the switched flops are unknown, so the power-up does not start from an unknown state");
+    end
     wait_status(32'h0000_0002, 32'h0000_0002, 400, "power-up after the power-down", status);
     apb(1'b1, 12'h000, 32'h2, status);
     wait_status(32'h0000_0003, 32'h0000_0002, 400, "change to convert mode", status);
@@ -461,24 +472,25 @@ module gl_tb;
 
     fork
       begin
-        for (int cycle = 0; cycle < cycles + 3000; cycle++) begin
+        while (!bist_seen) begin
           @(negedge clk);
+          watched++;
           names = {unknown_clk_control(), unknown_pclk_control()};
           if (names != "" && x_cycles++ < 5) begin
             fail($sformatf("unknown control output after the power-up:%s", names));
           end
-          if ($isunknown(probe.ao_state) || $isunknown(outputs)) begin
+          if (probe.any_unknown() || $isunknown(outputs)) begin
             x_flops++;
             if (x_flops <= 2) begin
-              $display("GL: after the power-up %0d always-on flops or clamp outputs unknown, outputs%s",
-                       probe.count_unknown(), unknown_outputs());
+              fail($sformatf("after the power-up %0d always-on flops or clamp outputs unknown, outputs%s",
+                             probe.count_unknown(), unknown_outputs()));
               probe.list_unknown(10);
             end
           end
         end
       end
       begin
-        clocks(cycles / 2);
+        clocks(cycles / 10);
         apb(1'b1, 12'h000, 32'h102, status);
         wait_status(32'h0000_0060, 32'h0000_0040, 2000, "BIST after the power-up", status);
         apb(1'b0, 12'h060, '0, result);
@@ -486,10 +498,12 @@ module gl_tb;
         if (status[7] !== 1'b0 || result !== 32'h0) begin
           fail($sformatf("BIST after the power-up: STATUS %h, BIST_RESULT %h, no fail expected", status, result));
         end
+        clocks(200);
+        bist_seen = 1'b1;
       end
     join
     $display("GL: %0d cycles after the power-up, %0d with an unknown control output, %0d with another unknown",
-             cycles + 3000, x_cycles, x_flops);
+             watched, x_cycles, x_flops);
   endtask
 
   // ==========================================================================
