@@ -179,3 +179,183 @@ budget, which no layout can meet.
 - The congestion picture counts the tracks of each layer without the
   supply straps and macro obstructions, so it reads lower than the
   router's own capacity at the macros' edges.
+
+7 Layout of the frozen netlist
+==============================
+
+The frozen RTL (commit 000d8fa, 104,657 cells, 23,519.4 um2 with macros)
+went through ``make -f tools/flow.mk flow-final`` at commit 8ae46c3, on
+the outline of plan section 12.1 (die 298.62 x 149.31 um). Sections 1 to
+6 above describe the first routed run; this one differs from it as
+follows.
+
+- Hold. The 21,500 hold buffers of the first run stood mostly on scan
+  shift paths and on macro inputs. The chains are now reordered by clock
+  leaf after the trees (``flow/scan_reorder.tcl``), the port buffers and
+  their hold buffers stay in the edge strips, and repair keeps 10 ps in
+  hand with 18 ps of hold uncertainty on the macros' clock pins
+  (``flow/macro_hold.tcl``), margins taken from a comparison of the
+  flow's global-route hold with sign-off's extracted hold at FF, endpoint
+  by endpoint, on the first layout. Hold repair inserted 3,423 buffers
+  behind the trees and 766 on the global routes (4,197 in all).
+- Congestion. Layer adjustments are set before global routing
+  (``flow/grt_layers.tcl``), and a band of 50% density 4 to 12 um in
+  front of the pending image holds cells back during global placement.
+  Global routing ends with one gcell edge one track over its adjusted
+  capacity, with free tracks left (204 edges in the first run); the
+  largest use of a gcell is 82% and none is over 90%.
+- Macros. The first try on the new outline put the first data queue pair
+  4.37 um further east than before, which left a VSS strap on M5
+  0.53 um in front of the mirrored macro's pins. Detailed routing stopped
+  with 955 violations, all on the M4 pins of the two mirrored data queue
+  macros (``DRT-9910``: the count no longer falls), and the final
+  extraction refused 56 touching nets (``RCX-0577``). The pair now keeps
+  its place on the 10.8 um strap lattice counted from the core's west
+  edge (FCVT_DATA_PAIR_PHASE), and detailed routing ends with 0
+  violations.
+
+Table 4 gives the flow's own figures of that run (all four modes, three
+corners, placement wires behind the trees and global-route wires after
+global routing).
+
+========================  ==========  ==========  =========  =====================
+Stage                     Setup WNS   Setup TNS   Hold WNS   Overflow
+========================  ==========  ==========  =========  =====================
+clock trees, before       -77.8 ps    -2,210 ps   -43.8 ps   --
+clock trees, repaired     +6.0 ps     0           +10.1 ps   --
+global route, before      -26.4 ps    -58.4 ps    -7.9 ps    --
+global route, repaired    +10.9 ps    0           -0.4 ps    1 edge, 1 track
+detailed route            --          --          --         0 violations
+========================  ==========  ==========  =========  =====================
+
+The hold figures are the flow's own slack on global-route wires, after
+the last full route of the repaired netlist; sign-off's extracted hold on
+the routed layout is +7.6 ps (section 8). The final layout passes the project's own
+checks (``make -f tools/flow.mk flow-check-final``): 10,166 of 121,559
+standard cells are SLVT (8.4%, at most 32%), PD_SW is at 60.9% of
+28,716 um2 and the always-on area at 60.2% of 14,908 um2 (0.7 points
+apart, at most 10), and the clk tree reaches 21,934 register clock pins
+with 316.8 to 336.4 ps of insertion at the slow corner (skew 19.6 ps),
+194.8 to 210.1 ps at the fast one (skew 15.2 ps) and 239.9 to 255.2 ps at
+the typical one. The constraints set no clock-path slew limit, so the
+clock-pin slew (at most 35.9 ps) is reported and not judged. The flow
+took 13 minutes on 8 threads.
+
+8 Runs of the layout changes
+============================
+
+Each change was judged at global route in a variant of its own before it
+went into the base run. Table 5 lists the runs that decided something,
+with the flow's figures after the repair on global routes (convert mode,
+the worst of three corners) and the hold buffers added behind the trees
+and on the global routes.
+
+=========  ========  ========================================  =========  ========  =======  ========
+Run        Netlist   Change                                    Overflow   Setup     Hold     Hold
+                                                               (edges)    WNS       WNS      buffers
+=========  ========  ========================================  =========  ========  =======  ========
+base       06:09     first pass of this session                188        +17.7 ps  +18.7    21,349
+pd1        06:09     scan reorder, port cells in the strips,   100        +21.2 ps  +10.0    4,403
+                     hold margin 10 ps, 18 ps at macros
+pd2        06:09     pd1 and the density band at the image     --         --        --       --
+pd3        07:30     pd2 on the frozen netlist and outline     205        -19.4 ps  +10.2    3,951
+pd3        07:30     pd3 and layer adjustments 0.10 on M5-M7   13         +0.3 ps   +10.2    4,173
+base       07:30     pd3, full route after repair              1          +10.9 ps  -0.4     4,189
+=========  ========  ========================================  =========  ========  =======  ========
+
+pd2 stopped in legalization (``DPL-0033``), because 112 fixed taps stood
+under the band of limited density. The band now serves global placement
+only, and ``flow/place_repair.tcl`` removes it before legalization.
+
+8.1 Hold
+--------
+
+Of the 21,504 hold buffers of the first base run, 17,414 drove a scan-in
+pin and 2,418 drove other hold buffers on the same paths; 170 drove macro
+inputs. A scan hop had 15 to 20 ps of extracted hold slack at FF, below
+the flow's margin of 20 ps, so nearly every hop took a buffer. Two
+causes were changed. The chains, stitched by location after the first
+global placement, are walked again one clock leaf at a time once the
+trees stand, which took the hops between leaves from 8,346 to 1,116 in the
+base run. The margin was taken from a comparison, endpoint by endpoint, of
+the flow's global-route hold (``5_1_grt.odb``) with hold on sign-off's
+extracted parasitics at FF in shift mode (``build/pd_s2/hold``), over
+18,514 endpoints that both reports name. Table 6 gives the difference
+(sign-off less flow) for endpoints with less than 30 ps of flow slack.
+
+==================  =========  ========  ===========
+Endpoints           Count      Worst     1st pct.
+==================  =========  ========  ===========
+scan-in pins        7,353      -6.0 ps   -2.4 ps
+data pins           5,329      -7.5 ps   -2.5 ps
+macro inputs        119        -10.7 ps  -7.7 ps
+==================  =========  ========  ===========
+
+Repair therefore keeps 10 ps at every end (HOLD_SLACK_MARGIN), and the
+macros' clock pins take 18 ps of hold uncertainty in the flow only
+(``flow/macro_hold.tcl``), against the constraints' 8 ps.
+
+8.2 Congestion
+--------------
+
+The first base run's 188 edges over capacity lay mostly (149) along the
+west edge of the east port strip. The port buffers and the hold buffers
+behind them are new cells without a group, which the legalizer kept out
+of the strip, so each port path crossed the strip's edge up to three
+times. Chains of buffers whose ends are all a strip's cells or ports now
+join that strip (``flow/fence_cells.tcl``), and the strip is sized with one
+port buffer for each port. Together with the 17,000 fewer hold buffers
+this left 100 edges in pd1, in front of the pending image, around the
+packer and the header queues, and in the corridor's east end. The frozen
+netlist added 13,800 cells, most of them in the header queues, and pd3
+had 205 edges, 91 of them on M4 and none short of tracks. The platform
+holds 25% of every layer back, which pin access needs on M2 to M4; M5 to
+M7 carry no pins and were at 25 to 30% use, so they now hold back 10%
+(``flow/grt_layers.tcl``). The incremental update after repair left 13
+one-track edges that the first route had cleared, so the repaired netlist
+is routed again in full (``flow/route_repair.tcl``). One edge stays one
+track over, with free tracks; detailed routing ended with 0 violations.
+
+8.3 Sign-off on the base run
+----------------------------
+
+``signoff run signoff/fcvt.toml --only slack,electrical,clocks --out
+build/pd_s2/so_base2`` ran on the 08:59 layout of the base run:
+
+.. code-block:: text
+
+   FAIL  electrical   24 of 25 items passed, 748 s
+           fail port_buffers: 4 ports meet logic with no buffer or pad between:
+           scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  slack        84 of 84 items passed, 752 s
+   PASS  clocks       32 of 32 items passed, 2372 s
+   figures: period_ns=0.888 setup_slack_ns=0.047948 hold_slack_ns=0.007639
+
+The scan clamps ``u_scan_clamp[0..3].u_clamp.u_and`` are dont_touch and
+drive scan_out[3:0] directly, and the port buffering leaves their nets
+alone. The fix is a port buffer on each of those nets (``insert_buffer``,
+as for test_mode in ``flow/enable_trees.tcl``); it was found too late for
+a run and is not in the layout.
+
+The ECO stage (``make -f tools/flow.mk flow-eco``, ``flow/eco.tcl``) was
+run on a copy of the base run's ``6_1_fill.odb`` with its extraction
+(variant eco1). It found no setup or hold violation (convert setup
++35.5 ps, hold +7.3 ps on the extracted wires) and changed nothing, so its
+path through routing and the final views again was not exercised.
+
+8.4 Not done or unchecked
+-------------------------
+
+- scan_out[3:0] have no port buffer (section 8.3).
+- One gcell edge stays one track over the adjusted capacity.
+- The ECO stage ran only on a layout with nothing to repair. In it, the
+  domain step frees held cells from the edge strips (1,300 in eco1); that
+  changes no placement but would leave those cells without a group in an
+  ECO that writes the database.
+- The base run's placement was written by two runs started at 08:18 and
+  08:48, which met in step 3_4 from the same inputs; the stages from 3_5 on
+  are one run's. No clean run from the netlist was made afterwards.
+- The hold comparison covers the 18,514 endpoints that both sessions
+  named; the names of the others did not match in the sign-off session.
+- drc and lvs passed in the whole run of 07:11 on the 06:09 layout; they
+  were not run on the base run of the frozen netlist.
