@@ -499,7 +499,10 @@ proc next_on_chain {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return [list $inst $seen]
             }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            # switched chains end through their always-on scan clamp
+            set clamp [expr {[string match "u_scan_clamp*" [$inst getName]] && \
+                             [[$iterm getMTerm] getName] eq "A"}]
+            if {$clamp || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} {
                         lappend nets [$out getNet]
