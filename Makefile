@@ -150,7 +150,7 @@ check: $(PLACED_DEF)
 ci: | build
 	$(MAKE) units
 	$(MAKE) bist-stuck
-	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff_ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) equiv-place
 	$(MAKE) early
