@@ -174,6 +174,8 @@ export FCVT_TREE_INVERTER  = INVx4_ASAP7_75t_L
 # hand
 export FCVT_HELD_INPUTS    = test_mode
 export FCVT_PORT_BUFFER    = BUFx2_ASAP7_75t_L
+# output ports driven by a kept (dont_touch) cell: scan_out[3:0] behind their clamps
+export FCVT_KEPT_OUTPUTS   = 4
 
 # ==========================================================================
 # Repair

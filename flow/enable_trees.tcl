@@ -258,6 +258,57 @@ foreach port $::env(FCVT_HELD_INPUTS) {
 }
 
 # --------------------------------------------------------------------------
+# Port buffers after kept drivers
+# --------------------------------------------------------------------------
+
+# The stock port buffering skips an output port whose driver is dont_touch,
+# and the scan clamps of the switched chains drive scan_out[3:0], so
+# sign-off found those ports with no buffer. Each gets one here, placed at
+# the core's edge under its pin; the clamp is released for the insertion
+# alone and kept again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || ![[lindex $drivers 0] isDoNotTouch]} {
+        continue
+    }
+    set driver [lindex $drivers 0]
+    set name   [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $driver setDoNotTouch 0
+    insert_buffer -net [$port_net getName] -buffer_cell $::env(FCVT_PORT_BUFFER) \
+        -buffer_name ${name}_output -net_name ${name}_kept \
+        -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu + 1.0}]]
+    $driver setDoNotTouch 1
+    set driven_by {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend driven_by [[$iterm getInst] getName]
+        }
+    }
+    if {[llength $driven_by] != 1 || [[[$block findInst [lindex $driven_by 0]] getMaster] getName] ne $::env(FCVT_PORT_BUFFER)} {
+        utl::error FLW 982 "enable_trees: [$bterm getName] is driven by $driven_by after its port buffer"
+    }
+    incr port_buffers
+}
+puts "enable_trees: $port_buffers output ports given a buffer after a kept driver"
+if {$port_buffers != $::env(FCVT_KEPT_OUTPUTS)} {
+    utl::error FLW 983 "enable_trees: $port_buffers output port buffers, $::env(FCVT_KEPT_OUTPUTS) expected"
+}
+
+# --------------------------------------------------------------------------
 # Timing before repair
 # --------------------------------------------------------------------------
 
