@@ -1167,22 +1167,72 @@ Signals use M1 to M7. M8 and M9 carry only power.
 -------------------
 
 The grid has M1 and M2 rails, M5 straps over the macros' M4 power pins, M6
-straps and a dense M8 and M9 mesh. The supply nets are ``VDD`` (always-on),
+and M7 straps and a dense M8 and M9 mesh. The switched grid's M5 straps
+stand at half the always-on pitch, so that the M4 rails of each queue
+macro meet three straps of each net. They are narrow, because each
+strap's via stacks to the M2 rails close the M3 tracks under it. The M8
+and M9 straps are the widest that keep the 1 um spacing of wide wires on
+those layers at a 5.4 um pitch. The supply nets are ``VDD`` (always-on),
 ``VDD_SW`` (switched) and a shared ``VSS``, joined in metal across the
 domain boundary. The ``VDD_SW`` grid covers only the switched region.
 
 Bumps are on the chip's 45 um grid, with pads of about 16 um. The block
-stands on the grid with its first bump column and row 10 um from its west
-and south edges, which gives six columns (10 to 235 um) and three rows (10
-to 100 um), 18 bumps in all. Each pad lies wholly inside one region
-(DR-14). Eight bumps fall over the switched region and carry ``VDD_SW`` and
-``VSS``. The other ten fall over the always-on region, three in the west
-column, four in the corridor and three in the east column, and carry
-``VDD`` and ``VSS``. The first assignment is five ``VDD_SW`` and three
-``VSS`` over the switched region, and five ``VDD`` and five ``VSS``
-elsewhere. The share is then set from each rail's computed drop, since
-``VSS`` is also fed from the always-on bumps. Each bump is given to
+stands on the grid with its first bump column 14.0 um and its first row
+12.4 um from its west and south edges, the offset that centres the pads
+on the frozen outline and keeps a whole pad over the corridor. That
+gives seven columns (14 to 284 um) and three rows (12.4 to 102.4 um), 21
+bumps in all. Each pad lies wholly inside one region (DR-14). Ten bumps
+fall over the switched region, five carrying ``VDD_SW`` and five
+``VSS``. The other eleven fall over the always-on region, three in the
+west column, five in the corridor and three in the east column, and five
+of them carry ``VDD`` and six ``VSS``. Pads alternate between supply and
+ground, and each always-on column keeps a ``VDD`` pad. The share of the
+switched region's pads given to ``VDD_SW`` is set from each rail's
+computed drop, since ``VSS`` is also fed from the always-on bumps. Each bump is given to
 sign-off as source points on the M9 straps under its pad.
+
+Table 16a lists the straps of both grids. Each pitch holds one strap of
+the supply and one of ``VSS``.
+
+.. list-table:: Table 16a. Power straps
+   :header-rows: 1
+   :widths: 16 28 18 18 20
+
+   * - Layer
+     - Grid
+     - Width
+     - Pitch
+     - Direction
+   * - M5
+     - always-on
+     - 0.120 um
+     - 5.4 um
+     - vertical
+   * - M5
+     - switched
+     - 0.216 um
+     - 2.7 um
+     - vertical
+   * - M6
+     - both
+     - 0.288 um
+     - 1.8 um
+     - horizontal
+   * - M7
+     - both
+     - 1.568 um
+     - 5.4 um
+     - vertical
+   * - M8
+     - both
+     - 1.600 um
+     - 5.4 um
+     - horizontal
+   * - M9
+     - both
+     - 1.600 um
+     - 5.4 um
+     - vertical
 
 13.2 IR budget
 --------------

@@ -73,17 +73,21 @@ proc lattice_offset {offset start} {
 set fence_dx [expr {double([$fence xMin] - [$core xMin]) / $dbu}]
 set fence_dy [expr {double([$fence yMin] - [$core yMin]) / $dbu}]
 
-# Nine of the ten switched macros stand in one row, and each gets only one
-# or two M5 straps of a net across its M4 rails. The switched grid's M5
-# straps are therefore wider, so that the macros' current reaches M6.
+# Nine of the ten switched macros stand in one row at the north edge, 10
+# to 40 um beyond the nearest row of pads, and their current climbs to M9
+# through the vertical layers. The switched grid's M5 straps stand at half
+# the pitch, so that each macro's M4 rails meet three straps of a net, and
+# are narrow, since every strap's via stacks to the M2 rails close the M3
+# tracks beneath it. The wide M7 and dense M6 straps carry the current
+# from the pad row to the macros.
 #            grid      layer  width  spacing  pitch  offset  direction
 set straps {
-             both      M6     0.288  0.096     5.4   0.513   y
-             both      M7     0.544  4.856    10.8   2.400   x
+             both      M6     0.288  0.096     1.8   0.513   y
+             both      M7     1.568  1.132     5.4   2.400   x
              both      M8     1.600  1.100     5.4   0.900   y
              both      M9     1.600  1.100     5.4   0.900   x
              core      M5     0.120  0.072     5.4   0.300   x
-             switched  M5     0.408  2.292     5.4   0.300   x
+             switched  M5     0.216  1.134     2.7   0.300   x
 }
 
 # ==========================================================================

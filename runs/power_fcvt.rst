@@ -95,13 +95,79 @@ beside it, so the fix needs both more switched pads or mesh near the
 queue row and more M5 straps across the macros' M4 rails. Neither was
 tried.
 
-4 Not done or unchecked
+The two runs on the base layout ended later: convert 5.33% on
+``VDD_SW``, 4.25% on ``VSS`` and 2.25% on ``VDD`` (the whole run s2c gave
+the same), and bypass 5.27%, 4.19% and 2.20%, with the worst ``VDD``
+node in the east column beside the replay buffer.
+
+4 Grid for the IR limit
 =======================
 
-- The drop of either workload on the base layout of the frozen netlist
-  was not read; its ir checks were still running.
-- The IR failures of the convert workload on the 06:09 layout are not
-  fixed.
+The s2c layout was analysed again with OpenROAD's grid solver, with each
+instance's power taken from the s2c power check and a source under each
+pad as in ``flow/power_sources.toml``. The grid was drawn again by
+``flow/pdn.tcl`` with changed straps, on a copy of the routed layout with
+its signal wires removed. This analysis read 5.37% on ``VDD_SW`` with the
+s2c grid, against sign-off's 5.33%, and 4.41% on ``VSS`` against 4.25%,
+so the variants of Table 3 are comparable. The scripts stay outside the
+project, and only ``VDD_SW`` was read in each variant.
+
+The drop splits in two. At each queue macro the node is about 15 mV
+below the cells beside it, since one or two M5 straps of a net cross the
+macro's M4 rails. The cells of the north rows then lie 20 to 23 mV down,
+because the macros' current climbs 10 to 40 um north of the pad row
+through M5, M7 and M9, the vertical layers. M9 cannot widen much, since
+straps wider than 1 um need 1 um of spacing on M8 and M9 (a 2 um strap
+read 5.13% but breaks that rule). Denser M5 straps in the switched grid
+took the macro node most of the way, and wider M7 straps the rest.
+
+.. list-table:: Table 3. VDD_SW drop of grid variants on the s2c layout
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Straps changed from the s2c grid
+     - Macro node
+     - Worst cell
+     - Drop
+   * - none (s2c grid, drawn again)
+     - 37.6 mV
+     - 22.8 mV
+     - 5.37%
+   * - M7 0.544 um at 5.4 um (from 10.8)
+     - 37.8 mV
+     - 21.1 mV
+     - 5.39%
+   * - switched M5 0.696 um at 5.4 um
+     - 35.2 mV
+     - 21.6 mV
+     - 5.03%
+   * - switched M5 0.408 um at 2.7 um
+     - 26.5 mV
+     - 20.5 mV
+     - 3.78%
+   * - switched M5 at 2.7 um, M6 at 2.7 um, M7 1.056 um at 5.4 um
+     - 17.5 mV
+     - 15.8 mV
+     - 2.50%
+   * - the same with switched M5 at 1.8 um
+     - 16.4 mV
+     - 13.6 mV
+     - 2.34%
+   * - switched M5 at 2.7 um, M6 at 2.7 um, M7 1.568 um at 5.4 um
+     - 15.2 mV
+     - 13.3 mV
+     - 2.17%
+
+A macro grid with its own M5 straps over the macros was tried too, and
+pdngen left it empty over every switched macro (PDN-0232), so the denser
+straps belong to the switched grid. The limit is 16.8 mV (2.4%).
+
+5 Not done or unchecked
+=======================
+
 - Current density is not judged by sign-off and was not checked.
-- The early IR analysis of the flow (``flow-ir``) was not run again with
-  the workload's activity.
+- The early IR analysis of the flow (``flow-ir``) takes the SRAM
+  estimates alone for the macros, where sign-off adds them to the
+  macros' Liberty power, so it reads about a third of sign-off's drop.
+  It was not changed.
+- ``VSS`` and ``VDD`` were not read in the variants of Table 3.
