@@ -10,8 +10,8 @@ Table 1 gives each fault found in the review of the plan with its failing
 case, DR-01 to DR-17 from the first reading and RC-1 to RC-5 from a second
 reading. Each fix is part of the specification and plan. The status gives
 the result of the named run on the committed design, from the bench run of
-the sign-off command and the unit benches; a test stays planned until it
-exists.
+the whole sign-off run s2c (runs/signoff_fcvt.rst), the unit benches and
+the gate-level checks; a test stays planned until it exists.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -41,7 +41,7 @@ exists.
        eight words, and the macro used only past both. D2H Req is stored in
        one word.
      - ``+test=credits``
-     - run fails, listed in signoff/pending
+     - run passes
    * - DR-03
      - Data-dense flits at one every two cycles bring 16 slots in 8 cycles,
        and a 256-byte flit carries 15.
@@ -57,7 +57,7 @@ exists.
      - serious
      - Two fixed parts of 32 lines with 32 line credits a class.
      - ``+test=credits``
-     - run fails, listed in signoff/pending
+     - run passes
    * - DR-05
      - Nothing acknowledged the device, so it stopped once its retry buffer
        was full.
@@ -80,7 +80,7 @@ exists.
      - A registered eligibility table selected by the previous take, and an
        assertion that no count goes below zero.
      - ``+test=credits``
-     - run fails, listed in signoff/pending; the packer unit bench passes
+     - run passes; the packer unit bench passes
    * - DR-08
      - Bypass latency was 9 cycles from the port register, and 10 with a
        two-stage egress CRC or a gap inside a half.
@@ -88,7 +88,7 @@ exists.
      - A one-cycle check net, sequence insertion during the check, a CRC
        update for the new number, and back-to-back beats within a half.
      - ``+test=bypass``
-     - run fails on another check, listed; its latency figure is 8 and constant
+     - run passes; its latency figure is 8 and constant
    * - DR-09
      - A bad second half after the first half has left, with a rule that
        discards the whole flit.
@@ -104,7 +104,7 @@ exists.
      - Whole flits are refused at the west with a retry request when the
        east buffer has no room. The buffer size is set by RC-4.
      - ``+test=bypass``
-     - run fails, listed in signoff/pending; the bypass unit bench passes
+     - run passes; the bypass unit bench passes
    * - DR-11
      - A second error on the replayed flit is discarded with no new
        request, and the link hangs.
@@ -151,7 +151,7 @@ exists.
      - The clamps follow only the isolation register, which is on no scan
        chain.
      - four-state simulation
-     - planned
+     - ``make gl-iso`` passes on the routed netlist
    * - DR-17
      - The logic budget left out clock-to-output and gave 830 ps for
        flip-flop paths.
@@ -184,7 +184,7 @@ exists.
        ``test_mode`` is high, and ``scan_en`` forces the switched clock
        gate on.
      - scan shift simulation
-     - power unit bench passes; scan shift simulation planned
+     - power unit bench and ``make gl-scan`` pass
    * - RC-4
      - The one-flit bypass buffer overflowed, or refused flits, at full
        rate.
@@ -193,7 +193,7 @@ exists.
        if room remains for all eight beats, from a conservative count at
        the west.
      - ``+test=bypass``
-     - run fails, listed; the bypass unit bench passes
+     - run passes; the bypass unit bench passes
    * - RC-5
      - A reset of ``clk`` alone saw a false rise of power-good and released
        isolation early.
@@ -202,4 +202,4 @@ exists.
        register cleared by the reset, and after each reset isolation and a
        low ``pd_req`` hold until power-good is seen low.
      - ``+test=resets``
-     - run fails on another write, listed; the power unit bench passes
+     - run passes; the power unit bench passes
