@@ -1220,8 +1220,8 @@ the supply and one of ``VSS``.
      - horizontal
    * - M7
      - both
-     - 1.568 um
-     - 5.4 um
+     - 0.608 um
+     - 1.8 um
      - vertical
    * - M8
      - both

@@ -78,12 +78,14 @@ set fence_dy [expr {double([$fence yMin] - [$core yMin]) / $dbu}]
 # through the vertical layers. The switched grid's M5 straps stand at half
 # the pitch, so that each macro's M4 rails meet three straps of a net, and
 # are narrow, since every strap's via stacks to the M2 rails close the M3
-# tracks beneath it. The wide M7 and dense M6 straps carry the current
-# from the pad row to the macros.
+# tracks beneath it. Dense M6 and M7 straps carry the current from the
+# pad row to the macros. An M7 strap may be at most 0.64 um wide (rule
+# M7.W.2 of the kit's deck, which the LEF does not state), so M7 takes
+# many narrow straps.
 #            grid      layer  width  spacing  pitch  offset  direction
 set straps {
              both      M6     0.288  0.096     1.8   0.513   y
-             both      M7     1.568  1.132     5.4   2.400   x
+             both      M7     0.608  0.292     1.8   0.600   x
              both      M8     1.600  1.100     5.4   0.900   y
              both      M9     1.600  1.100     5.4   0.900   x
              core      M5     0.120  0.072     5.4   0.300   x
