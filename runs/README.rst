@@ -64,6 +64,56 @@ recorded.
      - --
      - --
      - this table
+   * - whole sign-off s2c (frozen RTL)
+     - acab079
+     - GDS, whole sign-off
+     - +47.9 (SS, sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 1
+     - 0
+     - 43,624 core
+     - signoff_fcvt.rst, section 2
+   * - clean-checkout CI (.ci/run)
+     - 23d3e4b
+     - placement, equivalence, early sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - this table
+   * - grid trials (outside the build)
+     - 4b437ea + grid edits
+     - GDS, power and ir
+     - +19.0 (flow, global route)
+     - 0
+     - -5.3 (flow)
+     - 583
+     - 0
+     - --
+     - power_fcvt.rst, section 4
+   * - whole sign-off s3 (killed after drc)
+     - 2d8a9ae
+     - GDS, sign-off to drc
+     - slack pass (84 of 84)
+     - 0
+     - slack pass
+     - 60
+     - 0 (router); 146 deck M7.W.2
+     - 43,624 core
+     - signoff_fcvt.rst, section 3
+   * - partial sign-off s4
+     - 2d1b08e
+     - GDS, layout checks
+     - see signoff_fcvt.rst
+     - --
+     - --
+     - 194
+     - 0 (router)
+     - 43,624 core
+     - signoff_fcvt.rst, section 4; route_fcvt.rst, section 9
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs
@@ -83,6 +133,7 @@ The routed run (flow-final, about 13 minutes on 8 threads) is recorded in
 route_fcvt.rst; the CI run of commit c9edbe4, which carries its floorplan
 changes, passed on a clean clone in 12 min 46 s.
 
-Not run yet: gate-level
-simulation, coverage, mutants, the scan shift simulation, the four-state
-run and a whole sign-off.
+The CI run of commit 23d3e4b passed on a clean clone with an empty HOME
+in 16 min 48 s. The later runs are recorded in signoff_fcvt.rst (whole
+and partial sign-off runs), route_fcvt.rst (layouts) and power_fcvt.rst
+(power, IR drop and the grid trials).

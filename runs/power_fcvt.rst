@@ -157,12 +157,35 @@ took the macro node most of the way, and wider M7 straps the rest.
      - 15.2 mV
      - 13.3 mV
      - 2.17%
+   * - the same with M6 at 1.8 um
+     - 14.2 mV
+     - 12.8 mV
+     - 2.03%
+   * - switched M5 0.216 um at 2.7 um, M6 at 2.7 um, M7 1.568 um
+     - 15.6 mV
+     - 14.1 mV
+     - 2.22%
+   * - the same with M6 at 1.8 um (chosen)
+     - 14.5 mV
+     - 13.5 mV
+     - 2.07%
+
+Two of these grids were also built into whole layouts of the frozen
+netlist, outside the project's build. With 0.408 um switched M5 straps at
+2.7 um, M6 at 2.7 um and 1.568 um M7 straps, global routing overflowed
+583 times, 513 of them on M3, whose tracks the M5 straps' via stacks to
+the M2 rails close. Detailed routing was clean, and ``signoff run
+signoff/fcvt.toml --only power,ir`` passed power (176.9 mW) and ir with
+1.29% on ``VDD``, 2.12% on ``VDD_SW`` and 2.31% on ``VSS``, the worst at
+the queue macros u_hdrq3 and u_hdrq2. With 0.216 um M5 straps the
+overflow fell to 21. The chosen grid adds M6 at 1.8 um to that, for
+margin on ``VSS``, and was built by the whole run of section 5.
 
 A macro grid with its own M5 straps over the macros was tried too, and
 pdngen left it empty over every switched macro (PDN-0232), so the denser
 straps belong to the switched grid. The limit is 16.8 mV (2.4%).
 
-5 Not done or unchecked
+6 Not done or unchecked
 =======================
 
 - Current density is not judged by sign-off and was not checked.
@@ -170,4 +193,6 @@ straps belong to the switched grid. The limit is 16.8 mV (2.4%).
   estimates alone for the macros, where sign-off adds them to the
   macros' Liberty power, so it reads about a third of sign-off's drop.
   It was not changed.
-- ``VSS`` and ``VDD`` were not read in the variants of Table 3.
+- ``VSS`` and ``VDD`` were not read in the variants of Table 3, where
+  the grid was drawn again (the ``VSS`` analysis of a redrawn grid gave
+  no usable figure and was not looked into).

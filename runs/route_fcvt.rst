@@ -359,3 +359,58 @@ path through routing and the final views again was not exercised.
   named; the names of the others did not match in the sign-off session.
 - drc and lvs passed in the whole run of 07:11 on the 06:09 layout; they
   were not run on the base run of the frozen netlist.
+
+9 Layout with the IR grid (s4)
+==============================
+
+The grid of runs/power_fcvt.rst (section 4) takes routing room on M3 to
+M7. Commit 2d1b08e, built with ``make synth`` and ``make -f tools/flow.mk
+flow-final`` on a clean clone at 8 threads, is the layout that the
+partial sign-off s4 of runs/signoff_fcvt.rst reads. Table 9 compares it
+with the base run of section 8 and with s3, whose 1.568 um M7 straps broke
+the deck's M7 width rule.
+
+.. list-table:: Table 9. Routing of the three grids
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - base (s2c)
+     - s3
+     - s4
+   * - M7 straps
+     - 0.544 um at 10.8 um
+     - 1.568 um at 5.4 um
+     - 0.608 um at 1.8 um
+   * - M7 routing capacity (global router)
+     - 930,081
+     - 393,371
+     - 120,403
+   * - global-routing overflow
+     - 1
+     - 60
+     - 194 (M3 126)
+   * - detailed-routing violations
+     - 0
+     - 0
+     - 0
+   * - wire length
+     - 1,243,140 um
+     - 1,262,228 um
+     - 1,281,354 um
+   * - flow's setup and hold after global routing
+     - +10.9 ps, -0.4 ps
+     - +22.2 ps, +7.2 ps
+     - +17.6 ps, +2.9 ps
+
+With M7 straps at 1.8 um the router keeps only a few M7 tracks, and the
+signals that used M7 go to M3 to M6. The wire grows by 3% over the base
+run, and global routing ends with 194 overflows, which detailed routing
+cleared.
+Every run puts the four port buffers after the scan clamps (``enable_trees:
+4 output ports given a buffer after a kept driver``). Utilization after
+routing is 61%.
+
+Not done: a grid that gives M7 back to the signals with the same drop (M7
+straps nearer the pad rows only, or narrower straps at 2.7 um with denser
+M5 over the macros) was not tried.

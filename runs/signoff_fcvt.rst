@@ -113,3 +113,102 @@ while the domain is on, before the power-down and after the power-up,
 since the last flop of chain 3 holds data read from a macro that the
 gate-level bench starts unknown. Under isolation no always-on flop or
 output was unknown, with test_mode low or high.
+
+3 Whole run with the new grid and port buffers (s3)
+===================================================
+
+``make signoff SIGNOFF_ARGS="--record -j 4"`` ran on a clean clone of
+commit 2d8a9ae, which adds the port buffers after the scan clamps and the
+denser grid of runs/power_fcvt.rst (section 4), and empties
+``signoff/pending``. The layout flow reached GDS with 60 global-routing
+overflows (M2 11, M3 21, M4 27) and no detailed-routing violation; the
+flow's own slack after global routing was +22.2 ps setup and +7.2 ps
+hold. The sign-off run was killed by the machine's memory limit after the
+drc check, when a second layout build was started beside it, so the
+checks after drc (mutants, routing, clocks, sdc, constrained, exceptions,
+goals) did not run and no report.json was written. Table 3 gives what
+ended.
+
+=============================================  ========  ===================================================
+Check                                          Verdict   Figure or cause
+=============================================  ========  ===================================================
+lock, size, placement, structure, design       pass
+equiv, lvs, grid, crossings, macros, rtl       pass
+coverage, bench                                pass      16 of 16 bench items
+parasitics, slack, corners, gatesim            pass      84 of 84 slack items
+electrical                                     pass      25 of 25, scan_out[3:0] now buffered
+power                                          pass      177 mW over the workload's window
+ir                                             pass      VDD 1.24%, VDD_SW 2.03%, VSS 2.28% (limit 2.4%)
+drc                                            fail      146 markers of M7.W.2 on the 1.568 um M7 straps
+=============================================  ========  ===================================================
+
+Excerpt:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 2683 s
+   PASS  ir           3 of 3 items passed, 3372 s
+   FAIL  drc          3 of 4 items passed, 3725 s
+           fail rule/M7.W.2: 146 of 'Max. horizontal width of M7 : 640nm' at (141.18, 85.68) in fcvt, (146.58, 85.68) in fcvt, (143.88, 85.51) in fcvt and 143 more; stock blocks have none
+
+The kit's deck holds M7 shapes to 640 nm across, a limit that the
+technology LEF does not state, so pdngen drew the 1.568 um straps without
+complaint. Commit 2d1b08e draws M7 as 0.608 um straps at a 1.8 um pitch,
+1.16 times the metal of the wide straps, since ``VSS`` had only 0.12
+points of margin. The IR figures above are from the s3 grid.
+
+The project's own checks ran on the s3 layout after the sign-off run
+(make signoff-checks) and all passed: gl-scan (eight chains, 22,000 scan
+flops, 200 of 200 bits on each), gl-iso (with the macros started from
+random contents), gl-reset, gl-bist, every unit bench, bist-stuck, the
+SLVT share (8.3%), the regions (61.0% and 60.2%, 0.7 points apart) and
+the clock trees (clk skew 25.2 ps and insertion 265.7 to 290.9 ps at SS
+in convert mode, at most 30 ps and 355 ps).
+
+4 Partial run of the final grid (s4)
+====================================
+
+Commit 2d1b08e was built from a clean clone (``make synth`` and ``make -f
+tools/flow.mk flow-final`` at 8 threads; route_fcvt.rst, section 9), and
+``signoff run signoff/fcvt.toml -j 4 --only`` ran every check that reads
+the layout or the final netlist: lock, design, size, equiv, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and gatesim. It left out bench, coverage, mutants, rtl and
+goals, which read the RTL and the bench and are the same as in s3 (bench,
+coverage and rtl passed there; CI runs bench, coverage and mutants), so
+it records no figures. Table 4 gives the verdicts.
+
+=============================================  ========  ===================================================
+Check                                          Verdict   Figure or cause
+=============================================  ========  ===================================================
+lock, design, size, structure, crossings       pass
+equiv, placement, macros, grid, lvs            pass
+routing, drc                                   pass      no M7.W.2 marker with 0.608 um M7 straps
+corners, parasitics, slack                     pass      setup +35.7 ps (SS), hold +8.6 ps (FF), every mode
+gatesim                                        pass      24 of 24
+sdc, constrained, exceptions                   pass      39, 33 and 3 items
+power                                          pass      177 mW over the workload's window
+ir                                             pass      VDD 1.21%, VDD_SW 2.14%, VSS 2.23% (limit 2.4%)
+electrical                                     fail      slew 323.1 ps at rebuffer14479/A at SS (limit 320 ps)
+=============================================  ========  ===================================================
+
+Excerpts:
+
+.. code-block:: text
+
+   PASS  ir           3 of 3 items passed, 3407 s
+   PASS  drc          3 of 3 items passed, 3916 s
+   FAIL  electrical   21 of 25 items passed, 2150 s
+           fail slew/convert/SS: 1 pins over; worst rebuffer14479/A 0.3231 ns (at most 0.32)
+
+The slew miss is one repair buffer's input, 3 ps over, at the slow corner
+in every mode (the four items are one pin). The ECO stage (``make -f
+tools/flow.mk flow-eco``) repairs on the final extraction and was not run
+on this layout for lack of time; the row stands in ``signoff/pending``.
+
+The project's own gate-level checks ran on the s4 netlist (make gl) and
+passed: gl-scan, gl-iso, gl-reset and gl-bist. The floorplan check of CI
+(make check) passed on its placed DEF, and CI on a clean clone of
+2d1b08e passed in 22 min 10 s, the mutant check included (2 of 2 items,
+520 s).
