@@ -187,7 +187,8 @@ equiv, placement, macros, grid, lvs            pass
 routing, drc                                   pass      no M7.W.2 marker with 0.608 um M7 straps
 corners, parasitics, slack                     pass      setup +35.7 ps (SS), hold +8.6 ps (FF), every mode
 gatesim                                        pass      24 of 24
-sdc, constrained, exceptions                   pass      39, 33 and 3 items
+clocks, sdc, constrained, exceptions           pass      32, 39, 33 and 3 items
+antenna                                        n/a       the kit has no antenna rules
 power                                          pass      177 mW over the workload's window
 ir                                             pass      VDD 1.21%, VDD_SW 2.14%, VSS 2.23% (limit 2.4%)
 electrical                                     fail      slew 323.1 ps at rebuffer14479/A at SS (limit 320 ps)
@@ -201,14 +202,20 @@ Excerpts:
    PASS  drc          3 of 3 items passed, 3916 s
    FAIL  electrical   21 of 25 items passed, 2150 s
            fail slew/convert/SS: 1 pins over; worst rebuffer14479/A 0.3231 ns (at most 0.32)
+   SIGNOFF FAIL fcvt (not signed off): 22 passed; failed: electrical; not applicable: antenna; not run: bench, coverage, mutants, rtl, frozen, rebuilt, levels, goals, faults, record
 
-The slew miss is one repair buffer's input, 3 ps over, at the slow corner
+The run took 87 minutes. The clone had no pending row then, so the slew
+items count as a failure; with the row of ``signoff/pending`` they are
+open. The slew miss is one repair buffer's input, 3 ps over, at the slow corner
 in every mode (the four items are one pin). The ECO stage (``make -f
 tools/flow.mk flow-eco``) repairs on the final extraction and was not run
 on this layout for lack of time; the row stands in ``signoff/pending``.
 
 The project's own gate-level checks ran on the s4 netlist (make gl) and
-passed: gl-scan, gl-iso, gl-reset and gl-bist. The floorplan check of CI
+passed: gl-scan, gl-iso, gl-reset and gl-bist. The final-layout checks
+(make flow-check-final) passed too: SLVT 7.2% of 122,341 cells, regions
+60.9% and 60.4%, and clk skew 26.2 ps with insertion 312.0 to 338.2 ps at
+SS in convert mode (22.7 ps and 23.0 ps at TT and FF). The floorplan check of CI
 (make check) passed on its placed DEF, and CI on a clean clone of
 2d1b08e passed in 22 min 10 s, the mutant check included (2 of 2 items,
 520 s).
