@@ -204,7 +204,7 @@ Excerpts:
            fail slew/convert/SS: 1 pins over; worst rebuffer14479/A 0.3231 ns (at most 0.32)
    SIGNOFF FAIL fcvt (not signed off): 22 passed; failed: electrical; not applicable: antenna; not run: bench, coverage, mutants, rtl, frozen, rebuilt, levels, goals, faults, record
 
-The run took 87 minutes. The clone had no pending row then, so the slew
+The run took 89 minutes. The clone had no pending row then, so the slew
 items count as a failure; with the row of ``signoff/pending`` they are
 open. The slew miss is one repair buffer's input, 3 ps over, at the slow corner
 in every mode (the four items are one pin). The ECO stage (``make -f
