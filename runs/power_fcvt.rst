@@ -185,7 +185,9 @@ section 3) it passed ir with 1.24% on ``VDD``, 2.03% on ``VDD_SW`` and
 rule (640 nm). With M7 as 0.608 um straps at 1.8 um (commit 2d1b08e), the
 partial run s4 passed power (177 mW) and ir with 1.21% on ``VDD``, 2.14%
 on ``VDD_SW`` and 2.23% on ``VSS``, the limit being 2.4%. The bypass
-workload was not run on that layout.
+workload on the same layout (``--only power,ir`` with the ``-D`` settings
+of section 1, folder build/signoff_s4_bypass) passed power (166.2 mW) and
+ir with 1.20% on ``VDD``, 2.09% on ``VDD_SW`` and 2.18% on ``VSS``.
 
 A macro grid with its own M5 straps over the macros was tried too, and
 pdngen left it empty over every switched macro (PDN-0232), so the denser
@@ -195,10 +197,6 @@ straps belong to the switched grid. The limit is 16.8 mV (2.4%).
 =======================
 
 - Current density is not judged by sign-off and was not checked.
-- The second power and IR run, with the full-rate bypass workload for
-  the always-on rail, was not repeated on the s4 layout. On the base
-  layout it gave 2.20% on ``VDD``; the new grid gave ``VDD`` 1.21% in the
-  convert workload, against 2.25% on the base layout.
 - The early IR analysis of the flow (``flow-ir``) takes the SRAM
   estimates alone for the macros, where sign-off adds them to the
   macros' Liberty power, so it reads about a third of sign-off's drop.
