@@ -1192,7 +1192,17 @@ computed drop, since ``VSS`` is also fed from the always-on bumps. Each bump is 
 sign-off as source points on the M9 straps under its pad.
 
 Table 16a lists the straps of both grids. Each pitch holds one strap of
-the supply and one of ``VSS``.
+the supply and one of ``VSS``. The dense straps carry the current from
+the north row of pads to the macros of the north row. Further south they
+take the signals' tracks: M6 and M7 directly, and M3 under each M5
+strap's via stacks to the M2 rails. There only every third pair of M6 and
+M7 straps and every second pair of switched M5 straps runs on
+(``flow/pdn_trim.tcl``), and straps over a macro that reaches south of
+the band's edge stay whole. The edges are 80.1 um for M7, 90.9 um for M6
+(just south of the north row's pads) and 112.5 um for M5 (just south of
+the macro row). In the layout of the untrimmed grid, global routing left
+194 gcell edges over capacity; with the trim it leaves 7
+(runs/route_fcvt.rst, section 10).
 
 .. list-table:: Table 16a. Power straps
    :header-rows: 1
@@ -1211,17 +1221,18 @@ the supply and one of ``VSS``.
    * - M5
      - switched
      - 0.216 um
-     - 2.7 um
+     - 2.7 um north of 112.5 um and over the pending image, 5.4 um
+       elsewhere
      - vertical
    * - M6
      - both
      - 0.288 um
-     - 1.8 um
+     - 1.8 um north of 90.9 um, 5.4 um south of it
      - horizontal
    * - M7
      - both
      - 0.608 um
-     - 1.8 um
+     - 1.8 um north of 80.1 um and over the east macros, 5.4 um elsewhere
      - vertical
    * - M8
      - both

@@ -125,6 +125,18 @@ export TAPCELL_TCL  = $(FCVT_FLOW)/taps.tcl
 export PDN_TCL      = $(FCVT_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(FCVT_FLOW)/pdn_join.tcl
 
+# Dense straps of flow/pdn.tcl kept north of the band's edge only
+# (flow/pdn_trim.tcl): layer, pair pitch and offset from the core's
+# corner as pdn.tcl draws them, every n-th pair kept south of the edge,
+# the edge (um) and the width of the straps trimmed. Trimmed straps end at
+# the phase below of the M8 pitch: in a gap of the M6 and M8 straps and in
+# the middle of a row.
+export FCVT_PDN_TRIM       = M7 1.8 0.6   3 80.0  0.608 \
+                             M6 1.8 0.513 3 90.0  0.288 \
+                             M5 2.7 0.3   2 110.0 0.216
+export FCVT_PDN_TRIM_SLAB  = 5.4
+export FCVT_PDN_TRIM_PHASE = 3.375
+
 # ==========================================================================
 # Scan
 # ==========================================================================
@@ -192,6 +204,7 @@ export FCVT_MACRO_HOLD_UNCERTAINTY = 18
 # The ECO on the routed layout times extracted wires, so it keeps only a
 # little in hand, and only where hold is missed.
 export FCVT_ECO_HOLD_MARGIN        = 3
+
 
 # ==========================================================================
 # Clock trees

@@ -79,7 +79,8 @@ set fence_dy [expr {double([$fence yMin] - [$core yMin]) / $dbu}]
 # the pitch, so that each macro's M4 rails meet three straps of a net, and
 # are narrow, since every strap's via stacks to the M2 rails close the M3
 # tracks beneath it. Dense M6 and M7 straps carry the current from the
-# pad row to the macros. An M7 strap may be at most 0.64 um wide (rule
+# pad row to the macros; flow/pdn_trim.tcl thins them out south of that
+# band (POST_PDN_TCL). An M7 strap may be at most 0.64 um wide (rule
 # M7.W.2 of the kit's deck, which the LEF does not state), so M7 takes
 # many narrow straps.
 #            grid      layer  width  spacing  pitch  offset  direction

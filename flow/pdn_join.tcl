@@ -7,6 +7,8 @@
 # every VSS strap on M8 and M9 that stops at the boundary is carried over
 # the gap to its twin on the other side.
 
+source [file join [file dirname [info script]] pdn_trim.tcl]
+
 set block [ord::get_db_block]
 set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
 set vss   [$block findNet VSS]
