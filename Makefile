@@ -201,7 +201,7 @@ SIGNOFF_ARGS ?=
 
 signoff: | build
 	$(MAKE) synth
-	$(MAKE) flow-final
+	$(MAKE) flow-eco
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \

@@ -205,6 +205,11 @@ export FCVT_MACRO_HOLD_UNCERTAINTY = 18
 # little in hand, and only where hold is missed.
 export FCVT_ECO_HOLD_MARGIN        = 3
 
+# Slew and capacitance kept 5% inside the Liberty limits on the estimated
+# wires: in the layout s4 one pin came out at 323 ps against the 320 ps
+# limit at SS on the extracted wires.
+export SLEW_MARGIN                 = 5
+export CAP_MARGIN                  = 5
 
 # ==========================================================================
 # Clock trees

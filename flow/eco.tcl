@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew and capacitance first: on extracted wires a pin can pass the
+# Liberty limit that the estimate met (rebuffer14479/A, 323 ps against
+# 320 ps at SS in the layout s4).
+repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(FCVT_ECO_HOLD_MARGIN) -hold_missed_only -few_cells -verbose
 source [file join $flow_dir fence_cells.tcl]
 detailed_placement
