@@ -66,7 +66,7 @@ FLOW_INPUTS_2_1_floorplan         = $(call flow_hooks,pins.tcl scan_swap.tcl)
 FLOW_INPUTS_2_2_floorplan_macro   = $(call flow_hooks,floorplan.tcl regions.tcl domains.tcl io_regions.tcl \
                                     keep_cells.tcl)
 FLOW_INPUTS_2_3_floorplan_tapcell = $(call flow_hooks,taps.tcl)
-FLOW_INPUTS_2_4_floorplan_pdn     = $(call flow_hooks,pdn.tcl pdn_join.tcl)
+FLOW_INPUTS_2_4_floorplan_pdn     = $(call flow_hooks,pdn.tcl pdn_join.tcl pdn_trim.tcl)
 FLOW_INPUTS_3_1_place_gp_skip_io  = $(call flow_hooks,scan_stitch.tcl)
 FLOW_INPUTS_3_2_place_iop         = $(call flow_hooks,pins.tcl)
 FLOW_INPUTS_3_4_place_resized     = $(call flow_hooks,enable_trees.tcl modes.tcl domains.tcl)
@@ -248,15 +248,25 @@ flow-final: flow-route
 # is lost in its pipe, so the log's last line tells.
 FLOW_ECO_LOG = $(FLOW_LOGS)/6_0_eco.log
 
+# The ECO runs once on each final layout: its mark is among the final
+# step's results, which a change of that step's inputs removes.
+FLOW_ECO_DONE = $(FLOW_RESULTS)/6_0_eco.done
+
 flow-eco: flow-final
-	$(FLOW_ORFS) $(FLOW_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	@grep -E '^eco:|Timing by mode|^  (convert|bypass|shift|bist) ' $(FLOW_ECO_LOG)
-	@if grep -q '^eco: written' $(FLOW_ECO_LOG); then \
+	@if [ -f $(FLOW_ECO_DONE) ]; then \
+	    echo "flow-eco: already run on this layout ($(FLOW_ECO_DONE))"; \
+	    grep -E '^eco:' $(FLOW_ECO_LOG); \
+	    exit 0; \
+	fi; \
+	$(FLOW_ORFS) $(FLOW_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+	grep -E '^eco:|Timing by mode|^  (convert|bypass|shift|bist) ' $(FLOW_ECO_LOG); \
+	if grep -q '^eco: written' $(FLOW_ECO_LOG); then \
 	    $(FLOW_ORFS) $(FLOW_KEEP) do-6_report do-gds && \
-	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-route-picture; \
+	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-route-picture || exit 1; \
 	elif ! grep -q '^eco: nothing to change' $(FLOW_ECO_LOG); then \
 	    echo "flow-eco: the ECO did not finish, see $(FLOW_ECO_LOG)"; exit 1; \
-	fi
+	fi; \
+	touch $(FLOW_ECO_DONE)
 
 # Routed wire of the global routes against the tracks, per gcell
 FLOW_CONGESTION ?= $(FLOW_ROOT)/runs/congestion_fcvt.png
