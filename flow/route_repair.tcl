@@ -18,6 +18,8 @@ fcvt_report_modes "Timing by mode on the global routes, before repair"
 
 global_route -start_incremental
 repair_design_helper
+source [file join [file dirname [info script]] long_nets.tcl]
+puts "long_nets: [fcvt_long_net_drivers $::fcvt_long_span $::fcvt_long_drive] drivers of long nets made stronger"
 repair_timing_helper
 source [file join [file dirname [info script]] fence_cells.tcl]
 detailed_placement
