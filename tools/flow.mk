@@ -74,8 +74,8 @@ FLOW_INPUTS_3_5_place_dp          = $(call flow_hooks,place_repair.tcl modes.tcl
                                     place_report.tcl)
 FLOW_INPUTS_4_1_cts               = $(call flow_hooks,clock_trees.tcl scan_reorder.tcl cts_repair.tcl modes.tcl \
                                     macro_hold.tcl fence_cells.tcl domains.tcl place_report.tcl)
-FLOW_INPUTS_5_1_grt               = $(call flow_hooks,grt_layers.tcl route_repair.tcl modes.tcl macro_hold.tcl \
-                                    fence_cells.tcl domains.tcl place_report.tcl)
+FLOW_INPUTS_5_1_grt               = $(call flow_hooks,grt_layers.tcl route_repair.tcl long_nets.tcl modes.tcl \
+                                    macro_hold.tcl fence_cells.tcl domains.tcl place_report.tcl)
 FLOW_INPUTS_6_final               = $(call flow_hooks,final_prepare.tcl supplies.tcl layer_rc.tcl domains.tcl \
                                     eco.tcl macro_hold.tcl)
 
