@@ -193,6 +193,72 @@ A macro grid with its own M5 straps over the macros was tried too, and
 pdngen left it empty over every switched macro (PDN-0232), so the denser
 straps belong to the switched grid. The limit is 16.8 mV (2.4%).
 
+5 Grid trimmed south of the north band
+======================================
+
+The dense straps of section 4 cost the signals most of M7 and, through
+the M5 straps' via stacks, part of M3 (runs/route_fcvt.rst, sections 9
+and 10). ``flow/pdn_trim.tcl`` thins them out south of each layer's edge.
+Each trim was read with the same solver on sign-off's s4 layout
+database (``build/signoff_s4/layout/final.odb``), this time with the grid
+kept as drawn and the trim applied to it, so that ``VSS`` and ``VDD`` read
+too. With no trim this analysis gave 2.21% on ``VDD_SW``, 2.30% on
+``VSS`` and 1.18% on ``VDD``, against sign-off's 2.14%, 2.23% and 1.21% on
+the same layout. The scripts stay outside the project. Table 4 gives the
+variants (edges in um; every third M6 and M7 pair and every second
+switched M5 pair kept south of them).
+
+.. list-table:: Table 4. Drop with the trimmed grid (analysis on the s4 layout)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Trim
+     - VDD_SW
+     - VSS
+     - VDD
+   * - none
+     - 2.21%
+     - 2.30%
+     - 1.18%
+   * - M7 at 90, straps over the east macros trimmed too
+     - 2.28%
+     - 2.37%
+     - 1.52%
+   * - M7 at 105, the same
+     - 2.36%
+     - 2.47%
+     - 1.53%
+   * - M7 at 90, straps over macros kept
+     - 2.28%
+     - 2.37%
+     - 1.20%
+   * - the same and M6 at 90 (layout v2)
+     - 2.30%
+     - 2.38%
+     - 1.23%
+   * - the same and switched M5 at 112.5
+     - 2.34%
+     - 2.42%
+     - 1.23%
+   * - M7 at 80, M6 at 90, M5 at 112.5 (layout v3, chosen)
+     - 2.30%
+     - 2.39%
+     - --
+   * - v3 and the switched M5 straps between the north macros
+     - 2.48%
+     - 2.55%
+     - --
+
+The ``VDD`` figure rose to 1.52% when the M7 straps over the replay
+buffer went, so straps over a macro that reaches south of the edge stay
+whole. The last variant trimmed the M5 straps in the channels between the
+north macros as well: the cells there then lay furthest from a strap and
+became the worst nodes, so those straps stay. Sign-off's power and ir on
+the whole layout of v2 (``signoff run signoff/fcvt.toml --only power,ir
+-j 2``) gave 176.3 mW and ``VDD`` 1.29%, ``VDD_SW`` 2.23%, ``VSS`` 2.30%,
+0.07 to 0.08 points under the analysis, as on s4. The whole run of the
+chosen grid is in runs/signoff_fcvt.rst, section 5.
+
 6 Not done or unchecked
 =======================
 

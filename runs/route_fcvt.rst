@@ -414,3 +414,117 @@ routing is 61%.
 Not done: a grid that gives M7 back to the signals with the same drop (M7
 straps nearer the pad rows only, or narrower straps at 2.7 um with denser
 M5 over the macros) was not tried.
+
+10 Layout with the trimmed grid
+===============================
+
+The grid of section 9 took M7 from the signals over the whole die, and the
+switched M5 straps' via stacks closed M3 tracks, where only the north
+macros need the dense straps. ``flow/pdn_trim.tcl`` (after pdngen) keeps
+every third pair of M6 and M7 straps and every second pair of switched M5
+straps south of each layer's edge, with their vias and via stacks, and
+keeps whole any strap over a macro that reaches south of the edge.
+Three variants were built from the frozen netlist in clones of the
+repository (``make -f tools/flow.mk``, 8 threads, build folders outside
+it), each judged at global routing first. Table 10 gives the flow's
+figures; the drops are those of the grid analysis of section 4 of
+runs/power_fcvt.rst, which read 0.07 to 0.08 points above sign-off.
+
+.. list-table:: Table 10. Trimmed grids
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - s4 (untrimmed)
+     - v1: M7 at 90 um
+     - v2: M7 and M6 at 90 um
+     - v3: M7 80, M6 90, M5 112.5 um
+   * - M7 routing capacity
+     - 120,403
+     - 497,833
+     - 410,085
+     - 373,928
+   * - overflow, first route
+     - 194
+     - 60
+     - 26 (M3 21)
+     - 8 (M3 7)
+   * - overflow after repair
+     - 183
+     - 67
+     - 30
+     - 7
+   * - setup, hold on global routes
+     - +17.6, +2.9 ps
+     - +28.5, +4.5 ps
+     - +17.0, +4.5 ps
+     - +40.0, +0.1 ps
+   * - grid analysis, VDD_SW and VSS
+     - 2.21%, 2.30%
+     - 2.28%, 2.37%
+     - 2.30%, 2.38%
+     - 2.30%, 2.39%
+
+v1 trimmed M7 over the east macros too (a first version of the script);
+v2 and v3 keep the straps over them, which held ``VDD`` at 1.20% in the
+analysis against 1.52%. In v1 the remaining overflow lay in front of the
+packer (horizontal, M4) and at the south corner of the pending image; the
+M6 trim of v2 cleared the first, and in v2 M3 carried most of what was
+left, at the mouths of the pending image and of the first data queue
+macro, under the switched M5 straps. v3 adds the M5 trim and moves the M7
+edge from 90 to 80 um, which bought back 0.03 points of ``VSS`` drop. Two
+trials on v3's clock-tree database, global routing alone, gave 9 edges as
+it stands and 5 with the switched M5 straps between the north macros
+trimmed too, but that grid read 2.55% on ``VSS`` in the analysis (the
+cells between the macros then lie furthest from a strap) and was dropped.
+Sign-off's power and ir checks on the v2 layout (``--only power,ir``)
+passed with 176.3 mW and ``VDD`` 1.29%, ``VDD_SW`` 2.23%, ``VSS`` 2.30%.
+
+10.1 Slew of the nets that span the switched region
+---------------------------------------------------
+
+On the v3 layout the flow's own extraction (``6_final.spef``, read at SS
+with ``report_check_types -max_slew``) gave one miss: load_slew22196/A at
+341.0 ps against 320 ps. Its net runs 268 um from a BUFx6f in the west
+column to the bypass pipeline in the east column and to one CRC cell. No
+always-on buffer may stand in the switched region between (fence_cells.tcl
+moves repair's buffers out of it), so repair at global routing had left
+that driver (and reported 5 drivers it could not fix). Three fixes were
+tried on this layout, each judged on the same extraction:
+
+- a non-default rule of double width and spacing on M4 to M7 for the 35
+  nets whose pins span more than 200 um: the worst slew rose to 595 ps on
+  another of those nets, 11 pins over, and global routing rose to 14
+  edges over; dropped;
+- upsizing the driver to BUFx12f in the ECO, with the wire of the net
+  destroyed and routed again: the new wire came out longer and the pin
+  read 364.8 ps; dropped (on the old wire BUFx12f met the limit);
+- upsizing at global routing (``flow/long_nets.tcl``): every buffer weaker
+  than BUFx12f that drives a net spanning more than 200 um becomes a
+  BUFx12f of its own threshold voltage, after repair_design and ahead of
+  timing repair, so that timing repair and the full route that follows
+  see it. 23 drivers changed (BUFx6f, BUFx8 and BUFx10). Kept.
+
+10.2 The layout of the whole run s5
+-----------------------------------
+
+Commit 5fc2e11 (the trimmed grid v3 and the stronger drivers), built in a
+clone at 8 threads, is the layout of the whole sign-off run s5
+(runs/signoff_fcvt.rst, section 5). Global routing after repair leaves 9
+gcell edges one track over the adjusted capacity, all with free tracks
+(GRT-9010): six at the mouth west of the first data-queue macro (x 122 to
+131 um, y 111 to 135 um), one at the south corner of the pending image,
+one beside the replay buffer and one in front of the packer. Detailed
+routing ended with 0 violations and 1,244,793 um of wire. The flow's
+timing on the global routes after repair is setup +5.7 ps and hold
++1.4 ps; on the extracted routes setup +27.7 ps (convert, bypass, bist),
++208.8 ps (shift) and hold +6.8 ps, and the ECO found nothing to change.
+The worst slew at SS on that extraction is 311.9 ps (load_slew22196/A).
+Region use after global routing: switched region 60.8%, west column 46.0%, east
+column 73.2%, corridor 53.2%.
+
+The global-routing target (no overflow) is not met: the best layout
+leaves 9 edges. The cause is the dense switched M5 straps that the north
+macros' drop needs in the channels between them (trimming them read
+2.55% on ``VSS``, section 10), whose via stacks take M3 at the first data
+queue's pins. Detailed routing closes them.
