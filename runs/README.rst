@@ -114,6 +114,26 @@ recorded.
      - 0 (router)
      - 43,624 core
      - signoff_fcvt.rst, section 4; route_fcvt.rst, section 9
+   * - trimmed grids v1, v2, v3 (clones)
+     - 10835d1 and earlier edits
+     - GDS (v2: power and ir)
+     - +28.5, +17.0, +40.0 (flow, global route)
+     - 0
+     - +4.5, +4.5, +0.1 (flow)
+     - 67, 30, 7
+     - 0 (router)
+     - 43,624 core
+     - route_fcvt.rst, section 10; power_fcvt.rst, section 5
+   * - whole sign-off s5
+     - 5fc2e11
+     - GDS, whole sign-off
+     - +42.2 (SS, sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 9
+     - 0 (router)
+     - 43,624 core
+     - signoff_fcvt.rst, section 5; route_fcvt.rst, section 10.2
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs

@@ -9,16 +9,16 @@ fcvt,bench_dense_flit_cycles,4.99
 fcvt,bench_flit_cycles,2
 fcvt,bench_power_from_ns,255.7
 fcvt,bench_power_to_ns,1320.9
-fcvt,cell_area_um2,18080
+fcvt,cell_area_um2,18027.1
 fcvt,core_area_um2,43624.1
 fcvt,die_area_um2,44587
 fcvt,excepted_endpoints,46092
 fcvt,exceptions,26
-fcvt,hold_slack_ns,0.007639
+fcvt,hold_slack_ns,0.006756
 fcvt,max_delays_ns,0.888
 fcvt,period_ns,0.888
-fcvt,power_mw,176.257
-fcvt,setup_slack_ns,0.047948
+fcvt,power_mw,176.18
+fcvt,setup_slack_ns,0.042218
 fcvt,synth_cells,104645
 fcvt,timed_endpoints,205381
-fcvt,wire_length_um,1.24314e+06
+fcvt,wire_length_um,1.24479e+06

@@ -219,3 +219,74 @@ SS in convert mode (22.7 ps and 23.0 ps at TT and FF). The floorplan check of CI
 (make check) passed on its placed DEF, and CI on a clean clone of
 2d1b08e passed in 22 min 10 s, the mutant check included (2 of 2 items,
 520 s).
+
+5 Whole run of the trimmed grid (s5)
+====================================
+
+``make signoff SIGNOFF_ARGS="--record -j 4"`` ran alone in a clone of
+commit 5fc2e11, whose build folder held the layout of that commit made at
+8 threads (route_fcvt.rst, section 10.2); the make found every stage up to
+date by content and went straight to ``signoff run signoff/fcvt.toml
+--record -j 4``, which took 92 minutes and wrote runs/signoff.csv. The
+verdict is SIGNOFF PASS, with nothing in ``signoff/pending``. Table 5
+gives the verdicts.
+
+=============================================  ========  ===================================================
+Check                                          Verdict   Figure or cause
+=============================================  ========  ===================================================
+lock, design, size, structure, crossings       pass      104,645 synthesized cells, 121,211 placed
+bench, coverage                                pass      16 items; 99.3% of lines, 98.3% of branches
+mutants                                        pass      28 of 30 caught, 17 of 20 in control logic
+gatesim, equiv, rtl                            pass      24 items
+placement, macros, grid, routing, lvs          pass      utilization 60.5%, 0 router violations
+drc                                            pass      0 errors outside the rules that stock blocks break
+corners, parasitics, slack                     pass      setup +42.2 ps (SS), hold +6.8 ps (FF), every mode
+clocks, sdc, constrained, exceptions, goals    pass      skew 25.6 ps, latency 326 ps (clk, SS)
+electrical                                     pass      worst slew 294 ps (load_slew22196/A, SS)
+power                                          pass      176.2 mW (macros 106.5 mW) on the DRS workload
+ir                                             pass      VDD 1.31%, VDD_SW 2.22%, VSS 2.31% (limit 2.4%)
+frozen, antenna, rebuilt, levels, faults       n/a       nothing listed; the kit has no antenna rules
+record                                         n/a       figures written, not compared (--record)
+=============================================  ========  ===================================================
+
+Excerpts:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 2526 s
+   PASS  slack        84 of 84 items passed, 2546 s
+   PASS  ir           3 of 3 items passed, 2753 s
+   PASS  drc          3 of 3 items passed, 3678 s
+   PASS  routing      6 of 6 items passed, 5507 s
+   SIGNOFF PASS fcvt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   slew/convert/SS pass 0 pins over; worst load_slew22196/A 0.294 ns (at most 0.32)
+   drop/VDD_SW pass 2.2159 % (at most 2.4), 15.5 mV at u_hdrq3.u_macro.u_macro (99.298, 134.112)
+   drop/VSS pass 2.3136 % (at most 2.4), 16.2 mV at u_hdrq2.u_macro.u_macro (67.448, 134.112)
+   setup/convert/SS pass 0.042218 ns (at least 0), u_ingress.in_data[158]$_DFF_P_/QN to u_bypass.emit[0][6]$_SDFF_PP0_/D
+   hold/convert/FF pass 0.006756 ns (at least 0), apb_paddr[2] to u_apb.access_word[0]$_DFFE_PP_/D
+
+The pin that read 323.1 ps in s4 and 341 ps on the first layout of the
+trimmed grid now reads 294 ps behind a BUFx12f (``flow/long_nets.tcl``).
+The ``VSS`` drop is 0.08 points above s4 and 0.09 under the limit: the
+trim gave up that much drop for routing room (power_fcvt.rst, section 5).
+Sign-off's own notes stand: the macros' timing views are typical only,
+their power is only what Liberty and ``power.macro_mw`` state, the drc
+deck ran on 90 of the die's 450 windows, and the 324,237 markers in the
+16 rules that stock blocks break too are not judged.
+
+The project's own checks then ran in the same make (``make -k
+signoff-checks``) and passed, and the make ended with status 0:
+gl-scan (15 s), gl-iso (497 s; no unknown at an always-on flop or output
+under isolation, with ``test_mode`` low and high), gl-reset, gl-bist (all
+12 macros), every unit bench, bist-stuck, and the final-layout checks:
+SLVT 7.5% (9,093 of 121,211 cells), regions 60.8% (switched) and 60.0%
+(always-on), and clk skew 23.7 ps with insertion 321.0 to 344.6 ps at SS
+in convert mode (22.9 ps at TT and at FF; pclk 1.1 to 1.4 ps). The
+constraints set no clock-path slew limit, so the clock-pin slew (at most
+35.7 ps) is reported and not judged.
+
+The bypass workload on the same layout (``signoff run signoff/fcvt.toml
+--only power,ir -j 2`` with the ``-D`` settings of runs/power_fcvt.rst,
+section 1, folder build/signoff_s5_bypass) passed power (165.4 mW) and ir
+with 1.30% on ``VDD``, 2.17% on ``VDD_SW`` and 2.27% on ``VSS``.
