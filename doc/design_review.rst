@@ -136,8 +136,8 @@ the gate-level checks; a test stays planned until it exists.
      - A bump over each always-on column, the switched bumps shared by
        computed drop, a dense M8 and M9 mesh and an early IR analysis.
      - early IR analysis, sign-off IR in both workloads
-     - passes in run s4 (VDD 1.21%, VDD_SW 2.14%, VSS 2.23%) and with
-       the bypass workload on that layout (VDD 1.20%)
+     - passes in the whole run s5 (VDD 1.31%, VDD_SW 2.22%, VSS 2.31%)
+       and with the bypass workload on that layout (VDD 1.30%)
    * - DR-15
      - A power-up 100 cycles after a power-down saw the old power-good and
        released the clamps while the rail fell.

@@ -1137,6 +1137,14 @@ narrower east column could not hold the replay macro with the egress. The
 boundary is moved at the first placement from the region report, keeping
 the two domains within ten points.
 
+Some always-on nets still run straight from the west column to the east
+column over the switched region (such as an input of the bypass pipeline, 230
+um). No always-on buffer may stand in the switched region, so each keeps
+one driver over its whole length, and the layout gives every buffer
+weaker than BUFx12f on a net whose pins span more than 200 um a BUFx12f
+(``flow/long_nets.tcl``). With it the worst slew at SS is 294 ps against
+the 320 ps limit.
+
 12.3 Macros and pins
 --------------------
 
