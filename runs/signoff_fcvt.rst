@@ -290,3 +290,8 @@ The bypass workload on the same layout (``signoff run signoff/fcvt.toml
 --only power,ir -j 2`` with the ``-D`` settings of runs/power_fcvt.rst,
 section 1, folder build/signoff_s5_bypass) passed power (165.4 mW) and ir
 with 1.30% on ``VDD``, 2.17% on ``VDD_SW`` and 2.27% on ``VSS``.
+
+``make gl-cases`` on the s5 netlist passed: each gate-level check failed
+on its bad input for the reason given (the switched clock gate not
+forced on by ``scan_en``, one isolation clamp always enabled, the clk
+reset synchronizer never asserted, a stuck bit in a macro model).
