@@ -479,7 +479,8 @@ proc clock_root {iterm} {
     return ""
 }
 
-# The next flop of a chain, through any buffers and inverters that repair
+# The next flop of a chain, through any buffers and inverters (clock
+# inverters too, which repair also puts on data nets) that repair
 # put on the scan nets, and the nets so reached
 proc next_on_chain {net} {
     set nets [list $net]
@@ -502,7 +503,7 @@ proc next_on_chain {net} {
             # switched chains end through their always-on scan clamp
             set clamp [expr {[string match "u_scan_clamp*" [$inst getName]] && \
                              [[$iterm getMTerm] getName] eq "A"}]
-            if {$clamp || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {$clamp || [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} {
                         lappend nets [$out getNet]
