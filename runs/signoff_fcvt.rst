@@ -295,3 +295,11 @@ with 1.30% on ``VDD``, 2.17% on ``VDD_SW`` and 2.27% on ``VSS``.
 on its bad input for the reason given (the switched clock gate not
 forced on by ``scan_en``, one isolation clamp always enabled, the clk
 reset synchronizer never asserted, a stuck bit in a macro model).
+
+The placed-design check of CI (``make check``, not part of ``make
+signoff``) failed on the s5 placement and on CI's placement of 936e71d:
+its chain tracer stopped chain 6 after 184 flops at a CKINVDCx20 that
+repair had put on a scan hop. The tracer now follows clock inverters too
+(commit a481f92), and the check passes on CI's placement with 22,000 scan
+flops on 8 chains; the scan shift of gl-scan had passed through every
+chain of the s5 netlist.
