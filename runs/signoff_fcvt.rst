@@ -303,3 +303,10 @@ repair had put on a scan hop. The tracer now follows clock inverters too
 (commit a481f92), and the check passes on CI's placement with 22,000 scan
 flops on 8 chains; the scan shift of gl-scan had passed through every
 chain of the s5 netlist.
+
+A clean clone of commit 0a26896 (whose flow files are those of 5fc2e11)
+was then built from an empty build folder with ``make synth`` and ``make
+flow-eco`` at 8 threads in 21 minutes. Its ``6_final.v`` and
+``6_final.def`` are byte for byte those of the s5 layout (SHA-256
+1e303b0d... and 9be05e6e...), so the signed-off layout is rebuilt from
+the committed files alone.
