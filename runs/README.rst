@@ -157,3 +157,8 @@ The CI run of commit 23d3e4b passed on a clean clone with an empty HOME
 in 16 min 48 s. The later runs are recorded in signoff_fcvt.rst (whole
 and partial sign-off runs), route_fcvt.rst (layouts) and power_fcvt.rst
 (power, IR drop and the grid trials).
+
+The CI run of commit 936e71d failed the placed-design check (a chain
+tracer that stopped at a clock inverter on a scan hop,
+runs/signoff_fcvt.rst, section 5); with the tracer fixed, CI of commit
+a481f92 passed on a clean clone with an empty HOME in 24 min 11 s.
