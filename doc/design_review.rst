@@ -16,10 +16,10 @@ the result of the named run. s5 is the whole sign-off run of commit
 testbench run of the table, and the unit benches and gate-level checks
 ran on the same clone after it. ``+test=bypass_errors`` with the framing
 faults of a bypass device ran in the bench of commit 97919ce
-(runs/README.rst). The release run r1 of commit fbc765c (runs/signoff_fcvt.rst,
-section 9) ran every testbench run of the table again, with the
-``+test=modes`` of MC-1, and all passed, as did the gate-level runs on
-both netlists. A test stays planned until it exists.
+(runs/README.rst). The release runs r1 of commit fbc765c and r2 of commit 35a209c
+(release 1.0; runs/signoff_fcvt.rst, sections 9 and 10) each ran every
+testbench run of the table again, with the ``+test=modes`` of MC-1, and
+all passed, as did the gate-level runs on both netlists. A test stays planned until it exists.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1

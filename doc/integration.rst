@@ -20,8 +20,9 @@ its power, clock it, time it and test it. Ports, formats and registers are
 those of fcvt ports, formats and registers, and the behaviour is that of
 fcvt specification and plan. The layout of record is that of the whole
 sign-off run s5 of commit 5fc2e11, called s5 below (runs/signoff_fcvt.rst,
-section 5). The release run r1 of commit fbc765c rebuilt it byte for byte
-from a clean clone (section 9 there). Every figure names the run or the file it comes from. Where a
+section 5). The release run r2 of commit 35a209c rebuilt it byte for byte
+from a clean clone and signed it off under the release bars as release
+1.0, and its hand-off views passed their check (section 10 there). Every figure names the run or the file it comes from. Where a
 figure was worked out for these notes from a view, the view is named.
 
 1 Views

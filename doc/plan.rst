@@ -30,10 +30,12 @@ them with their fixes and tests.
 
 The RTL was frozen on 2026-12-24 at commit 000d8fa (section 12.1).
 The layout of the whole sign-off run s5 (commit 5fc2e11) is signed off.
-The release run r1 (commit fbc765c) rebuilt it byte for byte from a clean
-clone and passed every check of the release bars but the record's missing
-outline figure ``die_aspect``, which has since been recorded; release 1.0
-waits for that run to be repeated. Section 14 gives the figures measured
+Release 1.0 is made from commit 35a209c: its release run r2 rebuilt the
+s5 layout byte for byte from a clean clone and ended SIGNOFF PASS under
+the release bars, with the project's own checks and the hand-off views'
+check passing after it (run record signoff_fcvt, section 10). The first
+release run r1 (commit fbc765c) had failed only the record's missing
+outline figure ``die_aspect``. Section 14 gives the figures measured
 in the runs, each with the run that made it. Figures that rest on the macros' typical-only models are marked
 as estimates.
 
@@ -1691,9 +1693,9 @@ signoff_fcvt, section 5). Its bench passed the twelve runs of Table 18,
 with ``+test=bypass_errors`` as it stood before the framing cases were
 added. The bench of commit 97919ce, which has those cases, passed all
 twelve runs with the same figures (fcvt runs). The figures of the routed layout are marked
-(s5). The release run r1 of commit fbc765c, on the same layout rebuilt
-from a clean clone, gave the same figures (run record signoff_fcvt,
-section 9).
+(s5). The release runs r1 of commit fbc765c and r2 of commit 35a209c
+(release 1.0), on the same layout rebuilt from a clean clone, gave the
+same figures (run record signoff_fcvt, sections 9 and 10).
 
 .. list-table:: Table 19. Targets
    :header-rows: 1

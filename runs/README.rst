@@ -176,6 +176,16 @@ that global routing keeps.
      - 0
      - 43,624 core
      - signoff_fcvt.rst, section 9
+   * - release run r2, release 1.0 (clean clone, release bars)
+     - 35a209c
+     - GDS (s5 byte for byte), whole sign-off SIGNOFF PASS, own checks, hand-off views
+     - +42.2 (SS, sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 9
+     - 0
+     - 43,624 core
+     - signoff_fcvt.rst, section 10
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs
@@ -274,3 +284,7 @@ passing; signoff_fcvt.rst, section 9.
 
 The CI run of commit 7d5ed36 (the release run's records) passed on a
 clean clone with an empty HOME in 25 min 42 s.
+
+The release run r2 of commit 35a209c ended SIGNOFF PASS with the release
+bars, and its own checks and hand-off check passed, in 144 minutes:
+release 1.0 (signoff_fcvt.rst, section 10).

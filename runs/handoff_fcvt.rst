@@ -346,8 +346,8 @@ check, each with one cell ``fcvt`` and no warning.
 8 Not done
 ==========
 
-- ``make handoff``, which runs the whole sign-off first, was not run; the
-  views were made by ``make flow-handoff`` on the s5 results.
+- The figures above come from ``make flow-handoff`` on the s5 results.
+  ``make handoff`` ran whole in the release run r2 (section 9).
 - No top read the views: the abstract and the models were not tried in a
   top's placement, routing or timing, and the abstract was not compared
   with the GDS.
@@ -380,3 +380,30 @@ check, each with one cell ``fcvt`` and no warning.
   Its default keeps the drivers, so the constraints are unchanged, but the
   stamps of synthesis and layout hash the file, and the next build redoes
   both.
+
+9 Views of release 1.0 (r2)
+===========================
+
+The release run r2 of commit 35a209c (runs/signoff_fcvt.rst, section 10)
+ran ``make handoff SIGNOFF_ARGS="--release -j 4"`` on a clean clone with an
+empty build folder. After SIGNOFF PASS and the project's own checks, its
+``make flow-handoff`` wrote the views in about 1 minute, and the view
+check passed. Of the 14 views, 13 are byte for byte those that ``make
+flow-handoff`` wrote on the r1 build (LEF, pin order, the three models,
+the four SDC files, UPF, netlist, DEF and SPEF). The GDS differs only in
+the date fields of its library and structure headers: a comparison of the
+two files record by record found 296 differing records, all of them
+BGNLIB or BGNSTR, and no other.
+
+.. code-block:: text
+
+   check_handoff: 14 of 14 views present
+   check_handoff: LEF 298.62 x 149.31 um, 735 pins; DEF die 298.62 x 149.31 um, 735 pins
+   check_handoff: UPF PD_SW 83762 instances on VDD_SW (13 patterns, 7801 names)
+   check_handoff: UPF PD_AO 37461 instances on VDD (16 patterns, 8191 names, 0 by the scope alone)
+   check_handoff: fcvt_fast.lib supply pins VDD VDD_SW VSS, 732 pins related (728 on VDD, 4 on VDD_SW) as the DEF's cells at each port
+   check_handoff: clk minimum period: fast 583.0 ps, slow 860.3 ps
+   PASS check_handoff: /work/rel2/build/handoff
+
+The record-by-record comparison of the GDS was a one-off script, not
+committed; the view check does not compare GDS files.

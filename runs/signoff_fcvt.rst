@@ -589,3 +589,91 @@ with the record check, ``--only lock,placement,bench,goals,record``, then
 passed it (15 of 15 items). The release run has to
 be repeated with that record; it was not repeated here, so release 1.0 is
 not yet made.
+
+10 Release run r2 (release 1.0)
+===============================
+
+The release run r2 ran on a clean clone of commit 35a209c, with an empty
+build folder, as ``make handoff SIGNOFF_ARGS="--release -j 4"``, from
+13:01 to 15:25 UTC on 2026-12-25 (144 minutes). Synthesis and the layout
+flow at 8 threads took 17 minutes, and their ``6_final.def`` and
+``6_final.v`` are those of s5 byte for byte (SHA-256 9be05e6e... and
+1e303b0d...). The sign-off command 1.6d then ran every check with the
+release bars for 109 minutes and ended **SIGNOFF PASS**, with nothing
+pending and nothing left out (``not_run`` is empty in its report.json).
+Table 10 gives the verdicts.
+
+=============================================  ========  ===================================================
+Check                                          Verdict   Figure
+=============================================  ========  ===================================================
+lock, design, size, structure, crossings       pass      104,645 synthesized cells, 121,211 placed
+bench, coverage                                pass      16 items; 99.6% of lines, 98.7% of branches
+mutants                                        pass      28 of 30 caught, 19 of 20 in control logic
+gatesim, equiv, rtl                            pass      24 items; rtl: 343 of 68,550 points by random cycles
+placement, macros, grid, routing, lvs          pass      utilization 60.5%, 0 router violations
+drc                                            pass      0 errors outside the rules that stock blocks break
+corners, parasitics, slack                     pass      setup +42.2 ps (SS), hold +6.8 ps (FF), every mode
+clocks, sdc, constrained, exceptions, goals    pass      clk slew 25.6 ps; die 44,587 um2, aspect 2.0
+electrical                                     pass      25 items (worst slew 294 ps at SS, as s5)
+power                                          pass      176.2 mW (macros 106.5 mW) on the DRS workload
+ir                                             pass      VDD 1.31%, VDD_SW 2.22%, VSS 2.31% (limit 2.4%)
+record                                         pass      26 of 26 items; every figure as recorded
+frozen, antenna, rebuilt, levels, faults       n/a       nothing listed; the kit has no antenna rules
+=============================================  ========  ===================================================
+
+Excerpts of the command's output:
+
+.. code-block:: text
+
+   signoff 1.6d: fcvt (block, asap7); logs in /var/cache/fcvt-rel2/signoff/fcvt
+   PASS  ir           3 of 3 items passed, 2331 s
+   PASS  slack        84 of 84 items passed, 3337 s
+   PASS  mutants      2 of 2 items passed, 3418 s
+   PASS  rtl          7 of 7 items passed, 3530 s
+           note: not a full proof: 343 of 68550 compare points rest on 20000 random cycles (u_bypass.bp_ack_valid, u_bypass.bp_crc_error, u_bypass.bp_retry_sent and 340 more)
+   PASS  routing      6 of 6 items passed, 6418 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS fcvt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record. The command does not write ``runs/signoff.csv`` in a release
+run (``--release`` and ``--record`` are not combined). The 24 figures of
+the record were compared with the figures of r2's report.json: each is
+equal to r2's at the record's rounding (setup +0.042218 ns, hold
++0.006756 ns, 176.18 mW, 104,645 cells, die 44,587 um2, aspect 2,
+1,244,790 um of wire and the bench figures), and the record check
+passed all 26 items. ``runs/signoff.csv`` is therefore the record of r2
+as it stands, and was not rewritten.
+
+The project's own checks then ran in the same make and all passed:
+gl-scan (8 chains, 22,000 flops, 200 of 200 bits each), gl-iso, gl-reset
+and gl-bist on the final netlist, the 11 unit benches, bist-stuck, the
+SLVT share (9,093 of 121,211 cells, 7.5%), the regions (60.8% and
+60.0%), the clock check at each corner and ``make equiv-rtl``
+(EQUIVALENT, exit 0). They took 17 minutes. ``make handoff`` then wrote
+the views and its check passed, in 1 minute.
+
+.. code-block:: text
+
+   PASS check_clocks: slow convert clk, 21934 registers, insertion 321.0 to 344.6 ps (mean 332.3, at most 355), skew 23.7 ps (at most 30), clock-pin slew up to 35.7 ps
+   PASS check_clocks: fast convert clk, 21934 registers, insertion 193.0 to 215.9 ps (mean 204.7, at most 355), skew 22.9 ps (at most 30), clock-pin slew up to 22.3 ps
+   PASS check_clocks: typ convert clk, 21934 registers, insertion 239.8 to 262.7 ps (mean 251.1, at most 355), skew 22.9 ps (at most 30), clock-pin slew up to 26.5 ps
+   check_handoff: UPF PD_SW 83762 instances on VDD_SW (13 patterns, 7801 names)
+   check_handoff: UPF isolation 344 clamps on every switched output that reaches PD_AO, enables from u_power._010_ (u_power.iso$_DFFE_PP_/QN) through 41 always-on buffers
+   check_handoff: fcvt_slow.lib supply pins VDD VDD_SW VSS, 732 pins related (728 on VDD, 4 on VDD_SW) as the DEF's cells at each port
+   check_handoff: clk to egress outputs (258), late, at 20 ps and 4 fF: fast 305.1 ps, slow 530.7 ps
+   PASS check_handoff: /work/rel2/build/handoff
+   make exit 0
+
+What r2 did not check. The sign-off's own notes stand as in s5 and r1:
+the macros' timing views are typical only and their power is what Liberty
+and ``power.macro_mw`` state; the drc deck ran on 90 of the die's 450
+windows; lvs traced metal and vias to the cells' pins with no device
+extracted (the kit has no LVS deck); equiv and rtl compare with
+``scan_en`` at 0 and leave the scan outputs out; rtl left 343 points to
+random cycles (572 in r1, on the same netlist and RTL), which the
+project's proof covers; crossings does not search the scan paths or the
+shift mode; the IR drop is static, with ideal supplies at the bumps;
+current density is not judged. No UPF tool read the hand-off UPF, and no
+top-level flow read the hand-off views. The command's time-outs were
+not reached.
