@@ -288,3 +288,6 @@ clean clone with an empty HOME in 25 min 42 s.
 The release run r2 of commit 35a209c ended SIGNOFF PASS with the release
 bars, and its own checks and hand-off check passed, in 144 minutes:
 release 1.0 (signoff_fcvt.rst, section 10).
+
+The CI run of commit 5250d06 (the records of release 1.0) passed on a
+clean clone with an empty HOME in 21 min 49 s.
