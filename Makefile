@@ -58,15 +58,17 @@ bench: | build
 # passes only with UNIT PASS as its last line
 UNITS := $(wildcard tests/unit/*_tb.v tests/unit/*_tb.sv)
 
+UNIT_DIR ?= build/units
+
 units: | build
-	mkdir -p build/units
+	mkdir -p $(UNIT_DIR)
 	failed=0; for bench in $(UNITS); do \
 	    top=$$(basename $${bench%.*}); \
-	    if $(UNIT_SIM) $$top $(MODELS) $(CELLS) $(RTL) $$bench > build/units/$$top.log 2>&1 && \
-	       test "$$(tail -n 1 build/units/$$top.log)" = "UNIT PASS"; then \
+	    if $(UNIT_SIM) $$top $(MODELS) $(CELLS) $(RTL) $$bench > $(UNIT_DIR)/$$top.log 2>&1 && \
+	       test "$$(tail -n 1 $(UNIT_DIR)/$$top.log)" = "UNIT PASS"; then \
 	        echo "PASS $$top"; \
 	    else \
-	        echo "FAIL $$top (build/units/$$top.log)"; failed=$$((failed + 1)); \
+	        echo "FAIL $$top ($(UNIT_DIR)/$$top.log)"; failed=$$((failed + 1)); \
 	    fi; \
 	done; test $$failed -eq 0
 
@@ -74,13 +76,15 @@ units: | build
 # same test with the good model must fail, so that the test is seen to act.
 STUCK_MODELS := $(filter-out rtl/models/fakeram7_256x256.v,$(MODELS)) tests/cases/fakeram7_256x256_stuck.v
 
+BIST_STUCK_DIR ?= build/bist_stuck
+
 bist-stuck: | build
-	mkdir -p build/bist_stuck
+	mkdir -p $(BIST_STUCK_DIR)
 	$(TEST_SIM) bist_stuck_tb $(STUCK_MODELS) $(CELLS) $(RTL) tests/bist_stuck_tb.sv \
-	    > build/bist_stuck/stuck.log 2>&1 || { tail -5 build/bist_stuck/stuck.log; exit 1; }
-	test "$$(tail -n 1 build/bist_stuck/stuck.log)" = "BENCH PASS"
+	    > $(BIST_STUCK_DIR)/stuck.log 2>&1 || { tail -5 $(BIST_STUCK_DIR)/stuck.log; exit 1; }
+	test "$$(tail -n 1 $(BIST_STUCK_DIR)/stuck.log)" = "BENCH PASS"
 	if $(TEST_SIM) bist_stuck_tb $(MODELS) $(CELLS) $(RTL) tests/bist_stuck_tb.sv \
-	       > build/bist_stuck/good.log 2>&1; then \
+	       > $(BIST_STUCK_DIR)/good.log 2>&1; then \
 	    echo "bist-stuck: the test passed with the good model"; exit 1; \
 	fi
 	echo "bist-stuck: BIST fails with the stuck bit, and the test fails with the good model"
@@ -161,6 +165,63 @@ equiv: $(NETLIST)
 	$(EQUIV) $(NETLIST) $(SYNTH_DIR)/words.v build/equiv
 
 # ==========================================================================
+# ECO 1.1: patched copy of the RTL and bench
+# ==========================================================================
+
+# The RTL and bench of release 1.0 stay as they are. The patches in eco/
+# are applied in name order to a copy, and the copy's design file names
+# the patched files in the order of design.json.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(call json,["files"]))
+ECO_BENCH   := $(addprefix $(ECO_SRC)/,$(call json,["bench"]["files"]))
+ECO_DESIGN  := $(ECO_SRC)/design.json
+ECO_NETLIST := $(ECO_DIR)/synth/fcvt.v
+
+.PHONY: eco-src eco-lint eco-synth
+
+eco-src: $(ECO_DESIGN)
+
+$(STAMPS)/eco_src.sha: FORCE | build
+	mkdir -p $(STAMPS)
+	sha256sum design.json $(RTL) $(BENCH) $(ECO_PATCHES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DESIGN): $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(RTL) $(BENCH) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco-src: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+eco-lint: $(ECO_DESIGN)
+	$(LINT) $(addprefix --ours ,$(MODELS) $(CELLS)) \
+	    $(addprefix --blackbox ,$(basename $(notdir $(CELLS)))) $(ECO_RTL)
+
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco_synth.sha: $(ECO_DESIGN) FORCE | build
+	{ echo "$(SYNTH) LANES=$(LANES)"; sha256sum $(ECO_RTL) $(SDC) tools/synth.tcl; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	rm -f $@
+	$(SYNTH) $(ECO_DIR)/synth $(LANES) $(SDC) $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1 || \
+	    { tail -20 $(ECO_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040' $(ECO_DIR)/synth.log
+	test -s $@
+
+# tests of the ECO on the patched RTL and its netlists
+-include tests/eco.mk
+
+# ==========================================================================
 # Layout
 # ==========================================================================
 
@@ -200,6 +261,8 @@ ci: | build
 	$(MAKE) units
 	$(MAKE) bist-stuck
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco
 	$(MAKE) place
 	$(MAKE) equiv-place
 	$(MAKE) early
@@ -241,8 +304,11 @@ gl-cases: | build
 
 # the final netlist against an own reading of the RTL, with no reset held
 # and the synthesis stages as guides (runs/signoff_fcvt.rst, section 7)
+EQUIV_RTL_DIR    ?= build/equiv_rtl
+EQUIV_RTL_STAGES ?= $(SYNTH_DIR)/stages
+
 equiv-rtl: | build
-	$(EQUIV_RTL) $(FINAL_NETLIST) $(SYNTH_DIR)/stages build/equiv_rtl $(RTL)
+	$(EQUIV_RTL) $(FINAL_NETLIST) $(EQUIV_RTL_STAGES) $(EQUIV_RTL_DIR) $(RTL)
 
 # the same proof on netlists with one gate changed, none of which may pass.
 # The CRC case ends with no answer (exit 2) rather than a difference, since
@@ -288,18 +354,49 @@ picture: | build
 # its figures with the committed record.
 SIGNOFF_ARGS ?=
 
-signoff: | build
+ECO_CONFIG := signoff/fcvt_eco.toml
+ECO_FINAL  := build/flow/results/asap7/fcvt/eco
+
+# Release 1.0 rebuilt byte for byte, so that the sign-off of its release
+# run stands for it. Its routed database is the start of the ECO.
+.PHONY: release-1.0 release-1.0-bad signoff-1.0
+
+release-1.0: | build
 	$(MAKE) synth
 	$(MAKE) flow-eco
+	sha256sum -c runs/release_1.0.sha256
+
+# the same comparison on the ECO's layout, which must differ
+release-1.0-bad:
+	! sed 's|/base/|/eco/|' runs/release_1.0.sha256 | sha256sum -c --quiet
+	echo "release-1.0-bad: the ECO's layout differs from release 1.0, as it must"
+
+# Release 1.0's own sign-off on the rebuilt database
+signoff-1.0: release-1.0
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
+# The ECO on release 1.0, the ECO configuration's sign-off, and the own
+# checks on the ECO's netlist and the patched RTL
+ECO_CHECK_VARS = FLOW_VARIANT=eco FINAL_DIR=$(ECO_FINAL) GL_DIR=$(ECO_DIR)/gl RTL="$(ECO_RTL)" \
+                 UNIT_DIR=$(ECO_DIR)/units BIST_STUCK_DIR=$(ECO_DIR)/bist_stuck \
+                 EQUIV_RTL_DIR=$(ECO_DIR)/equiv_rtl EQUIV_RTL_STAGES=$(ECO_DIR)/synth/stages
+
+signoff: release-1.0
+	$(MAKE) eco-src
+	$(MAKE) eco
+	status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k signoff-checks $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
+
 signoff-checks: gl units bist-stuck flow-check-final equiv-rtl
 
+# Views of the ECO's layout
 handoff: signoff
-	$(MAKE) flow-handoff
+	$(MAKE) flow-handoff FLOW_VARIANT=eco
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log build/equiv build/equiv_place build/signoff_ci build/formal
