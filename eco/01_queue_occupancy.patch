@@ -120,7 +120,7 @@
      input  wire [1:0]    dq_win_count,
      input  wire [255:0]  dq_win_chunk,
      output reg           pk_claim_valid,
-@@ -771,11 +772,14 @@
+@@ -771,11 +772,15 @@
      assign pk_beat  = out_data;
  
      // Idle also needs empty queues, so that no message is left behind by a
@@ -131,9 +131,10 @@
 -                   && used == 8'd0 && !read_valid && !out_valid && !next_valid;
 +    // change to bypass mode. A queue counts with every word that it holds,
 +    // not only its head, since a head can stand empty over a loaded tail
-+    // or macro.
++    // or macro. The occupancy covers the head counts, lines and window, so
++    // they are not repeated here, which keeps the path to the mode
++    // controller as short as before.
 +    wire   flow_idle = !flit_open && chunks_owed == 9'd0 && owed_claimed == 4'd0
-+                    && hd_count == 20'd0 && dq_lines == 12'd0 && dq_win_count == 2'd0
 +                    && !s1_valid && !open_sealed
 +                    && used == 8'd0 && !read_valid && !out_valid && !next_valid;
 +    assign pk_idle   = flow_idle && queue_occupied == 6'd0;
