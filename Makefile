@@ -170,13 +170,15 @@ equiv: $(NETLIST)
 
 # The RTL and bench of release 1.0 stay as they are. The patches in eco/
 # are applied in name order to a copy, and the copy's design file names
-# the patched files in the order of design.json.
+# the patched files in the order of design.json, with the bench run that
+# eco/02_mode_drain_classes.patch adds.
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(call json,["files"]))
 ECO_BENCH   := $(addprefix $(ECO_SRC)/,$(call json,["bench"]["files"]))
 ECO_DESIGN  := $(ECO_SRC)/design.json
+ECO_FROM    := $(call json,["files"]) $(call json,["bench"]["files"])
 ECO_NETLIST := $(ECO_DIR)/synth/fcvt.v
 
 .PHONY: eco-src eco-lint eco-synth
@@ -185,13 +187,13 @@ eco-src: $(ECO_DESIGN)
 
 $(STAMPS)/eco_src.sha: FORCE | build
 	mkdir -p $(STAMPS)
-	sha256sum design.json $(RTL) $(BENCH) $(ECO_PATCHES) > $@.new
+	sha256sum Makefile design.json $(ECO_FROM) $(ECO_PATCHES) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DESIGN): $(STAMPS)/eco_src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp --parents $(RTL) $(BENCH) $(ECO_SRC)/
+	cp --parents $(ECO_FROM) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco-src: $$patch"; \
 	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
@@ -199,6 +201,7 @@ $(ECO_DESIGN): $(STAMPS)/eco_src.sha
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	    d["bench"]["plusargs"].append("+test=drains"); \
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
 eco-lint: $(ECO_DESIGN)
@@ -219,7 +222,7 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 	test -s $@
 
 # tests of the ECO on the patched RTL and its netlists
--include tests/eco.mk
+include tests/eco.mk
 
 # ==========================================================================
 # Layout
@@ -380,8 +383,10 @@ signoff-1.0: release-1.0
 
 # The ECO on release 1.0, the ECO configuration's sign-off, and the own
 # checks on the ECO's netlist and the patched RTL
+ECO_SIGNOFF_CHECKS = gl bist-stuck flow-check-final equiv-rtl
+
 ECO_CHECK_VARS = FLOW_VARIANT=eco FINAL_DIR=$(ECO_FINAL) GL_DIR=$(ECO_DIR)/gl RTL="$(ECO_RTL)" \
-                 UNIT_DIR=$(ECO_DIR)/units BIST_STUCK_DIR=$(ECO_DIR)/bist_stuck \
+                 BIST_STUCK_DIR=$(ECO_DIR)/bist_stuck \
                  EQUIV_RTL_DIR=$(ECO_DIR)/equiv_rtl EQUIV_RTL_STAGES=$(ECO_DIR)/synth/stages
 
 signoff: release-1.0
@@ -389,7 +394,8 @@ signoff: release-1.0
 	$(MAKE) eco
 	status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-checks $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k $(ECO_SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k eco-units eco-mode-drain-probe eco-mode-drain-case || status=1; \
 	exit $$status
 
 signoff-checks: gl units bist-stuck flow-check-final equiv-rtl
