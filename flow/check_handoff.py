@@ -267,7 +267,7 @@ def check_power_intent(folder, lef_dir, failures):
     """The UPF against the netlist and the DEF's supply pins; the supply of every port."""
     directions = pin_directions(lef_dir)
     netlist = read_netlist(os.path.join(folder, "fcvt.v"), directions)
-    def_pins, connections, wildcards, sources = def_supplies(os.path.join(folder, "fcvt.def"))
+    def_pins, connections, wildcards, sources, regular = def_supplies(os.path.join(folder, "fcvt.def"))
     upf = read_upf(os.path.join(folder, "fcvt.upf"))
     _, _, lef_supplies = lef_macro(os.path.join(folder, "fcvt.lef"))
     names = list(netlist.masters)
@@ -285,6 +285,14 @@ def check_power_intent(folder, lef_dir, failures):
     if unconnected:
         failures.append(f"instances of the netlist without VDD or VSS in the DEF ({len(unconnected)}): "
                         f"{first(unconnected)}")
+
+    # Supply connections outside SPECIALNETS, which a top that reads the
+    # supplies from SPECIALNETS alone would miss
+    if regular:
+        cells = {inst for inst, _, _ in regular}
+        failures.append(f"DEF supply connections in NETS, not in SPECIALNETS ({len(regular)} pins of {len(cells)} "
+                        f"cells): {' '.join(f'{inst}/{pin}' for inst, pin, _ in regular[:3])}"
+                        + (" .." if len(regular) > 3 else ""))
 
     # Supply ports
     ports = set(upf.supply_ports)

@@ -122,15 +122,17 @@ def read_netlist(path, directions):
 # --------------------------------------------------------------------------
 
 def def_supplies(path):
-    """Supply pins of the DEF by use, and the net on each component's supply pins.
+    """Supply pins of the DEF by use, the net on each component's supply pins,
+    and the supply connections that stand in NETS.
 
-    Cells that a script connected after the grid was built stand on the
+    Cells that a script connected after the grid was built stood on the
     supply nets in NETS rather than in SPECIALNETS, so both are read.
     """
     pins = {}
     connections = defaultdict(dict)
     wildcards = {}
     sources = defaultdict(int)
+    regular = []
     section = None
     net = None
     with open(path) as handle:
@@ -166,13 +168,15 @@ def def_supplies(path):
                 else:
                     connections[plain(inst)][pin] = net
                     sources[section] += 1
+                    if section == "NETS":
+                        regular.append((plain(inst), pin, net))
             if "+" in words or ";" in words:
                 net = None
     if not pins:
         raise PowerError(f"{path}: no supply pins in PINS")
     if not connections and not wildcards:
         raise PowerError(f"{path}: no supply connections in SPECIALNETS or NETS")
-    return pins, connections, wildcards, dict(sources)
+    return pins, connections, wildcards, dict(sources), regular
 
 
 # --------------------------------------------------------------------------
