@@ -384,14 +384,31 @@ HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,fcvt.upf fcvt.lef $(HANDOFF_CORNERS
 HANDOFF_CHECK = python3 $(FLOW_ROOT)/flow/check_handoff.py --corners $(HANDOFF_CORNERS) --modes $(FLOW_MODES) \
                 --reader "$(HANDOFF_READER)" --reader "$(HANDOFF_STA)" --lef-dir $(FLOW_LEF_DIR)
 
+# The abstract against the GDS, in the Python that has the klayout module
+HANDOFF_KLAYOUT  = $(or $(PYTHON_EXE),python3)
+HANDOFF_ABSTRACT = $(HANDOFF_KLAYOUT) $(FLOW_ROOT)/flow/check_handoff_abstract.py \
+                   --lyt "$(call flow_print,KLAYOUT_TECH_FILE)"
+
+# The models against flat timing of the final layout, one OpenSTA session
+# a corner
+HANDOFF_FLAT    = $(HANDOFF_STA) -threads 4
+HANDOFF_FIGURES = $(HANDOFF_CORNERS:%=$(FLOW_REPORTS)/handoff_flat_%.txt)
+HANDOFF_TIMING  = python3 $(FLOW_ROOT)/flow/check_handoff_timing.py
+
 # $(call handoff_supplies,MODEL,OUT) adds the related supplies to a model
 handoff_supplies = python3 $(FLOW_ROOT)/flow/handoff_supplies.py $(1) $(2) --upf $(HANDOFF_DIR)/fcvt.upf \
                    --netlist $(HANDOFF_DIR)/fcvt.v --lef-dir $(FLOW_LEF_DIR)
 
-.PHONY: flow-handoff-views flow-handoff-check flow-handoff-check-bad
+.PHONY: flow-handoff-views flow-handoff-check flow-handoff-check-bad flow-handoff-abstract \
+        flow-handoff-abstract-bad flow-handoff-timing flow-handoff-timing-bad
 
+# Every check runs, and the target fails if any of them does.
 flow-handoff: flow-handoff-views
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-handoff-check
+	@status=0; \
+	for check in flow-handoff-check flow-handoff-abstract flow-handoff-timing; do \
+	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk $$check || status=1; \
+	done; \
+	exit $$status
 
 # The folder is made anew from the final layout on every call. Two
 # sessions run at once, each on 4 threads.
@@ -505,6 +522,10 @@ flow-handoff-check-bad:
 	sed -f $(FLOW_CHECK_CASES)/handoff_upf_isolation.sed $(HANDOFF_DIR)/fcvt.upf > $(HANDOFF_BAD)/upf_isolation/fcvt.upf
 	$(call handoff_case,lib_supplies,fcvt_typ.lib)
 	sed -f $(FLOW_CHECK_CASES)/handoff_lib_supplies.sed $(HANDOFF_DIR)/fcvt_typ.lib > $(HANDOFF_BAD)/lib_supplies/fcvt_typ.lib
+	$(call handoff_case,def_nets,fcvt.def)
+	awk '/^COMPONENTS /{listed = 1} listed && $$1 == "-" && cell == "" && $$3 ~ /_ASAP7_75t_/ {cell = $$2} \
+	     {print} /^NETS /{print "    - VSS ( " cell " VSS ) + USE GROUND ;"}' \
+	    $(HANDOFF_DIR)/fcvt.def > $(HANDOFF_BAD)/def_nets/fcvt.def
 	@passed=0; \
 	$(call handoff_fails,truncated,fcvt_fast.lib: does not load); \
 	$(call handoff_fails,slow_as_fast,fast late clock-to-output not below slow); \
@@ -521,7 +542,80 @@ flow-handoff-check-bad:
 	$(call handoff_fails_each,lib_supplies,"fcvt_typ.lib: supply pins VDD VSS differ from the LEF" \
 	    "fcvt_typ.lib: signal pins without a related supply (1): tx_sof" \
 	    "scan_in[0] on VDD and VSS"); \
+	$(call handoff_fails,def_nets,DEF supply connections in NETS); \
 	exit $$passed
+
+flow-handoff-abstract:
+	@mkdir -p $(FLOW_LOGS)
+	@$(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/fcvt.lef $(HANDOFF_DIR)/fcvt.gds > $(FLOW_LOGS)/handoff_abstract.log 2>&1; \
+	status=$$?; cat $(FLOW_LOGS)/handoff_abstract.log; exit $$status
+
+# One pin moved by 0.048 um (one M4 track), in the LEF alone and in the
+# GDS alone. The check must fail on each case for that pin's shapes.
+flow-handoff-abstract-bad:
+	@for view in fcvt.lef fcvt.gds; do \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "$@: $(HANDOFF_DIR)/$$view is missing, run flow-handoff first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_BAD)/abstract_lef $(HANDOFF_BAD)/abstract_gds
+	mkdir -p $(HANDOFF_BAD)/abstract_lef $(HANDOFF_BAD)/abstract_gds
+	awk '/^  PIN tx_sof$$/{pin = 1} /^  END tx_sof$$/{pin = 0} pin && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048} {print}' \
+	    $(HANDOFF_DIR)/fcvt.lef > $(HANDOFF_BAD)/abstract_lef/fcvt.lef
+	ln -s $(HANDOFF_DIR)/fcvt.gds $(HANDOFF_BAD)/abstract_lef/fcvt.gds
+	$(HANDOFF_KLAYOUT) $(FLOW_CHECK_CASES)/handoff_move_pin.py $(HANDOFF_DIR)/fcvt.gds $(HANDOFF_BAD)/abstract_gds/fcvt.gds \
+	    fcvt tx_sof 0 0.048
+	ln -s $(HANDOFF_DIR)/fcvt.lef $(HANDOFF_BAD)/abstract_gds/fcvt.lef
+	@passed=0; \
+	for case in abstract_lef abstract_gds; do \
+	    if $(HANDOFF_ABSTRACT) $(HANDOFF_BAD)/$$case/fcvt.lef $(HANDOFF_BAD)/$$case/fcvt.gds > $(HANDOFF_BAD)/$$case.log 2>&1; then \
+	        echo "$@: $$case passed"; passed=1; \
+	    elif grep -q 'pin shapes of the LEF differ from the GDS (1): tx_sof on M4' $(HANDOFF_BAD)/$$case.log; then \
+	        echo "$@: $$case failed, as it must: $$(grep -m 1 '^FAIL' $(HANDOFF_BAD)/$$case.log)"; \
+	    else \
+	        echo "$@: $$case failed for another reason ($(HANDOFF_BAD)/$$case.log)"; passed=1; \
+	    fi; \
+	done; \
+	exit $$passed
+
+# The flat figures are made anew on every call, two corners at a time.
+flow-handoff-timing:
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(HANDOFF_FIGURES)
+	$(MAKE) --no-print-directory -j 2 -f $(FLOW_ROOT)/tools/flow.mk $(HANDOFF_FIGURES)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_TIMING) $(HANDOFF_DIR)/fcvt_$$corner.lib $(FLOW_REPORTS)/handoff_flat_$$corner.txt --corner $$corner \
+	        > $(FLOW_LOGS)/handoff_timing_$$corner.log 2>&1 || status=1; \
+	    cat $(FLOW_LOGS)/handoff_timing_$$corner.log; \
+	done; \
+	exit $$status
+
+# Flat port timing of convert mode at one corner, from the constraints
+# without input drivers, as the models are written
+$(FLOW_REPORTS)/handoff_flat_%.txt:
+	@start=$$(date +%s); \
+	HANDOFF_LIBS="$(call flow_print,$(HANDOFF_LIBS_$*))" HANDOFF_CORNER=$* \
+	HANDOFF_NETLIST=$(ROUTED_NETLIST) HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	HANDOFF_SDC=$(FLOW_SDC) TIMING_MODE=convert PORT_DRIVERS=0 HANDOFF_FIGURES=$@.part \
+	    $(HANDOFF_FLAT) $(FLOW_ROOT)/flow/handoff_flat.tcl > $(FLOW_LOGS)/handoff_flat_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/handoff_flat_$*.log; rm -f $@.part; exit 1; }; \
+	mv $@.part $@; \
+	echo "handoff_flat: $* took $$(($$(date +%s) - start)) s ($(FLOW_LOGS)/handoff_flat_$*.log)"
+
+# The slow model checked as the fast one must fail on the egress
+# clock-to-output.
+flow-handoff-timing-bad:
+	@test -s $(FLOW_REPORTS)/handoff_flat_fast.txt && test -s $(HANDOFF_DIR)/fcvt_slow.lib \
+	    || { echo "$@: the fast figures or the slow model are missing, run flow-handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)
+	@if $(HANDOFF_TIMING) $(HANDOFF_DIR)/fcvt_slow.lib $(FLOW_REPORTS)/handoff_flat_fast.txt --corner fast \
+	        > $(HANDOFF_BAD)/timing_slow_as_fast.log 2>&1; then \
+	    echo "$@: slow_as_fast passed"; exit 1; \
+	elif grep -q '^FAIL check_handoff_timing: fast: tx_data late against clk' $(HANDOFF_BAD)/timing_slow_as_fast.log; then \
+	    echo "$@: slow_as_fast failed, as it must: $$(grep -m 1 '^FAIL check_handoff_timing: fast: tx_data late' \
+	        $(HANDOFF_BAD)/timing_slow_as_fast.log)"; \
+	else \
+	    echo "$@: slow_as_fast failed for another reason ($(HANDOFF_BAD)/timing_slow_as_fast.log)"; exit 1; \
+	fi
 
 flow-clean:
 	rm -rf $(FLOW_STAMPS) $(FLOW_WORK)/results/asap7/fcvt/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/fcvt/$(FLOW_VARIANT) \
