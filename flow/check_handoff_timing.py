@@ -2,7 +2,7 @@
 # ==========================================================================
 # check_handoff_timing.py : timing model against flat port timing
 # ==========================================================================
-"""Usage: check_handoff_timing.py MODEL FIGURES --corner NAME"""
+"""Usage: check_handoff_timing.py MODEL WRITER_FIGURES --signoff SIGNOFF_FIGURES --corner NAME"""
 
 import argparse
 import re
@@ -11,14 +11,18 @@ from collections import defaultdict
 
 from check_handoff import Failure, model_pins, numbers, parse_liberty
 
-# A model figure may differ from the flat one by 1 ps or 1%, whichever is
-# larger.
+# A model figure may differ from the flat timing of the timer that wrote
+# it by 1 ps or 1%, whichever is larger. Against the sign-off timer's flat
+# timing only the optimistic side is bounded, by the same tolerance.
 TOLERANCE_PS = 1.0
 TOLERANCE_SHARE = 0.01
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 CLOCK_PIN_ARCS = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 WORST = {"setup": max, "hold": max, "late": max, "early": min}
+
+# Sign of a pessimistic model figure less the flat one
+PESSIMISM = {"setup": 1, "hold": 1, "late": 1, "early": -1}
 
 
 # --------------------------------------------------------------------------
@@ -176,23 +180,12 @@ def group_name(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
-    parser.add_argument("model")
-    parser.add_argument("figures")
-    parser.add_argument("--corner", required=True)
-    options = parser.parse_args()
-    corner = options.corner
-    try:
-        flat = read_figures(options.figures)
-        model = model_figures(options.model, flat)
-    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
-        print(f"FAIL check_handoff_timing: {corner}: {error}")
-        return 1
-    print(f"check_handoff_timing: {corner}: {options.model} against {options.figures} ({flat.summary})")
-    failures = []
+def allowed(figure):
+    return max(TOLERANCE_PS, TOLERANCE_SHARE * abs(figure))
 
-    # Model arcs and flat figures by group of ports
+
+def pair(model, flat):
+    """Model figure and worst flat figure of each arc by group, and the arcs that one side lacks."""
     groups = defaultdict(list)
     only_flat = defaultdict(list)
     only_model = defaultdict(list)
@@ -206,35 +199,103 @@ def main():
         if key not in model:
             only_flat[label].append(f"{port} {transition} ({figure:.1f} ps)")
             continue
-        difference = model[key] - figure
-        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(figure))
-        groups[label].append((abs(difference) > allowed, difference, port, transition, model[key], figure))
+        groups[label].append((port, transition, model[key], figure, model[key] - figure))
+    return groups, only_flat, only_model
 
-    print(f"check_handoff_timing: {corner}: {'group':18s} {'check':6s} {'clock':5s} {'arcs':>5s} {'misses':>6s} "
-          f"{'worst':>8s}  worst arc (model, flat)")
-    for label, rows in sorted(groups.items()):
-        misses = [row for row in rows if row[0]]
-        worst = max(rows, key=lambda row: abs(row[1]))
-        print(f"check_handoff_timing: {corner}: {label[0]:18s} {label[1]:6s} {label[2]:5s} {len(rows):5d} "
-              f"{len(misses):6d} {worst[1]:+8.2f}  {worst[2]} {worst[3]} ({worst[4]:.2f}, {worst[5]:.2f} ps)")
-        if misses:
-            failures.append(f"{corner}: {label[0]} {label[1]} against {label[2]}: {len(misses)} of {len(rows)} "
-                            f"model figures differ from the flat timing by more than {TOLERANCE_PS:g} ps or "
-                            f"{TOLERANCE_SHARE:.0%} (worst {worst[2]} {worst[3]}: model {worst[4]:.2f} ps, "
-                            f"flat {worst[5]:.2f} ps)")
+
+def unmatched(corner, timing, only_flat, only_model):
+    lines = []
     for label, names in sorted(only_flat.items()):
-        failures.append(f"{corner}: {label[0]} {label[1]} against {label[2]}: flat timing without a model arc "
-                        f"({len(names)}): {' '.join(names[:3])}")
+        lines.append(f"{corner}: {label[0]} {label[1]} against {label[2]}: {timing} without a model arc "
+                     f"({len(names)}): {' '.join(names[:3])}")
     for label, names in sorted(only_model.items()):
-        failures.append(f"{corner}: {label[0]} {label[1]} against {label[2]}: model arcs without flat timing "
-                        f"({len(names)}): {' '.join(names[:3])}")
+        lines.append(f"{corner}: {label[0]} {label[1]} against {label[2]}: model arcs without {timing} "
+                     f"({len(names)}): {' '.join(names[:3])}")
+    return lines
+
+
+def setting(flat):
+    """Clock ports, input slews and output loads of a table, as written."""
+    values = {}
+    for port, (clock, slew) in flat.clocks.items():
+        values[port] = f"clock {clock} {slew:.3f}"
+    for port, slews in flat.slews.items():
+        values[port] = f"input {slews['rise']:.3f} {slews['fall']:.3f}"
+    for port, load in flat.loads.items():
+        values[port] = f"output {load:.4f}"
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("model")
+    parser.add_argument("figures")
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--corner", required=True)
+    options = parser.parse_args()
+    corner = options.corner
+    try:
+        flat = read_figures(options.figures)
+        signoff = read_figures(options.signoff)
+        model = model_figures(options.model, flat)
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL check_handoff_timing: {corner}: {error}")
+        return 1
+    print(f"check_handoff_timing: {corner}: {options.model} against {options.figures} ({flat.summary}), "
+          f"one-sided against {options.signoff} ({signoff.summary})")
+    tolerance = f"{TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}"
+    failures = []
+    notes = []
+
+    # The model is taken at the slews and loads of the writer's table.
+    first, second = setting(flat), setting(signoff)
+    differences = [f"{port} {first.get(port, 'missing')} against {second.get(port, 'missing')}"
+                   for port in sorted(set(first) | set(second)) if first.get(port) != second.get(port)]
+    if differences:
+        failures.append(f"{corner}: the sign-off flat timing differs from the writer's in its clocks, ports, slews "
+                        f"or loads ({len(differences)}): {'; '.join(differences[:3])}")
+
+    # Model arcs against both tables by group of ports
+    groups, only_flat, only_model = pair(model, flat)
+    bounds, only_signoff, only_model_signoff = pair(model, signoff)
+    print(f"check_handoff_timing: {corner}: {'group':18s} {'check':6s} {'clock':5s} {'arcs':>5s} {'misses':>6s} "
+          f"{'writer':>8s} {'optim':>6s} {'pessim':>6s} {'signoff':>8s}  worst arc against the writer (model, flat)")
+    for label in sorted(set(groups) | set(bounds)):
+        rows = groups.get(label, [])
+        misses = [row for row in rows if abs(row[4]) > allowed(row[3])]
+        bounded = bounds.get(label, [])
+        optimistic = [row for row in bounded if PESSIMISM[label[1]] * row[4] < -allowed(row[3])]
+        pessimistic = [row for row in bounded if PESSIMISM[label[1]] * row[4] > allowed(row[3])]
+        worst = max(rows, key=lambda row: abs(row[4])) if rows else None
+        worst_signoff = max(bounded, key=lambda row: abs(row[4])) if bounded else None
+        writer_text = f"{len(misses):6d} {worst[4]:+8.2f}" if worst else f"{'-':>6s} {'-':>8s}"
+        signoff_text = (f"{len(optimistic):6d} {len(pessimistic):6d} {worst_signoff[4]:+8.2f}" if worst_signoff
+                        else f"{'-':>6s} {'-':>6s} {'-':>8s}")
+        arc_text = f"{worst[0]} {worst[1]} ({worst[2]:.2f}, {worst[3]:.2f} ps)" if worst else "-"
+        print(f"check_handoff_timing: {corner}: {label[0]:18s} {label[1]:6s} {label[2]:5s} "
+              f"{max(len(rows), len(bounded)):5d} {writer_text} {signoff_text}  {arc_text}")
+        where = f"{corner}: {label[0]} {label[1]} against {label[2]}"
+        if misses:
+            failures.append(f"{where}: {len(misses)} of {len(rows)} model figures differ from the writer's flat "
+                            f"timing by more than {tolerance} (worst {worst[0]} {worst[1]}: model {worst[2]:.2f} ps, "
+                            f"flat {worst[3]:.2f} ps)")
+        for kind, chosen, lines in (("optimistic", optimistic, failures), ("pessimistic", pessimistic, notes)):
+            if chosen:
+                row = max(chosen, key=lambda row: abs(row[4]))
+                lines.append(f"{where}: {len(chosen)} of {len(bounded)} model figures {kind} against the sign-off "
+                             f"flat timing by more than {tolerance} (worst {row[0]} {row[1]}: model {row[2]:.2f} ps, "
+                             f"flat {row[3]:.2f} ps, {row[4]:+.2f} ps)")
+    failures += unmatched(corner, "the writer's flat timing", only_flat, only_model)
+    failures += unmatched(corner, "the sign-off flat timing", only_signoff, only_model_signoff)
 
     named = {key[0] for key in set(model) | set(flat.figures)}
     untimed = sorted((set(flat.slews) | set(flat.loads)) - named)
     compared = sum(len(rows) for rows in groups.values())
-    missed = sum(1 for rows in groups.values() for row in rows if row[0])
-    print(f"check_handoff_timing: {corner}: {compared} model figures compared, {missed} misses; "
-          f"ports with neither model arcs nor flat timing ({len(untimed)}): {' '.join(untimed[:6])}"
+    missed = sum(1 for rows in groups.values() for row in rows if abs(row[4]) > allowed(row[3]))
+    bounded = sum(len(rows) for rows in bounds.values())
+    print(f"check_handoff_timing: {corner}: {compared} model figures compared with the writer's flat timing, "
+          f"{missed} misses; {bounded} with the sign-off flat timing, {len(notes)} groups pessimistic beyond "
+          f"{tolerance}; ports with neither model arcs nor flat timing ({len(untimed)}): {' '.join(untimed[:6])}"
           + (" .." if len(untimed) > 6 else ""))
 
     # Exceptions of the constraints, which no model arc carries
@@ -267,11 +328,13 @@ def main():
         print(f"check_handoff_timing: {corner}: not carried by the model: {group} {check} against {clock} "
               f"under an exception of the constraints, {text}")
 
+    for note in notes:
+        print(f"NOTE check_handoff_timing: {note}")
     for failure in failures:
         print(f"FAIL check_handoff_timing: {failure}")
     if not failures:
-        print(f"PASS check_handoff_timing: {corner}: {compared} model figures within {TOLERANCE_PS:g} ps or "
-              f"{TOLERANCE_SHARE:.0%} of the flat timing")
+        print(f"PASS check_handoff_timing: {corner}: {compared} model figures within {tolerance} of the writer's "
+              f"flat timing, none optimistic by more than that against the sign-off flat timing")
     return 1 if failures else 0
 
 

@@ -6,8 +6,15 @@ set start [clock seconds]
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
-read_verilog $::env(HANDOFF_NETLIST)
-link_design fcvt
+
+if {[info exists ::env(HANDOFF_ODB)]} {
+    set design $::env(HANDOFF_ODB)
+    read_db $design
+} else {
+    set design $::env(HANDOFF_NETLIST)
+    read_verilog $design
+    link_design fcvt
+}
 read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
@@ -15,7 +22,7 @@ read_sdc $::env(HANDOFF_SDC)
 set loaded [expr {[clock seconds] - $start}]
 
 set out [open $::env(HANDOFF_FIGURES) w]
-puts $out "# Flat port timing of $::env(HANDOFF_NETLIST) at $::env(HANDOFF_CORNER), in ps and fF"
+puts $out "# Flat port timing of $design at $::env(HANDOFF_CORNER), in ps and fF"
 
 # --------------------------------------------------------------------------
 # Ports
@@ -33,7 +40,7 @@ set inputs  {}
 set outputs {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in $clock_ports} {
+    if {$name in $clock_ports || [get_property $port direction] in {power ground}} {
         continue
     }
     if {[get_property $port direction] eq "input"} {
@@ -53,7 +60,10 @@ foreach port [get_ports *] {
 # One line a path end: the figure of an input is its setup or hold
 # requirement at the port against the clock edge at the clock port
 # (data delay less capture latency plus the register's margin), the
-# figure of an output its arrival after the launching edge.
+# figure of an output its arrival after the launching edge. The capture
+# latency is the arrival at the register's clock pin: under
+# set_max_delay -ignore_clock_latency the end's own target clock delay
+# is zero in one timer and the full latency in another.
 proc write_ends {out port transition ends} {
     set exceptions 0
     foreach end $ends {
@@ -63,7 +73,7 @@ proc write_ends {out port transition ends} {
         if {[get_property $port direction] eq "input"} {
             set clock [get_property $end endpoint_clock]
             set launch [get_property [lindex [get_property $end points] 0] arrival]
-            set latency [expr {[$end target_clk_delay] * 1e12}]
+            set latency [get_property [$end target_clk_path] arrival]
             set margin [expr {[$end margin] * 1e12}]
             if {$role in {setup recovery "clock gating setup"}} {
                 set check setup
