@@ -389,11 +389,14 @@ HANDOFF_KLAYOUT  = $(or $(PYTHON_EXE),python3)
 HANDOFF_ABSTRACT = $(HANDOFF_KLAYOUT) $(FLOW_ROOT)/flow/check_handoff_abstract.py \
                    --lyt "$(call flow_print,KLAYOUT_TECH_FILE)"
 
-# The models against flat timing of the final layout, one OpenSTA session
-# a corner
-HANDOFF_FLAT    = $(HANDOFF_STA) -threads 4
-HANDOFF_FIGURES = $(HANDOFF_CORNERS:%=$(FLOW_REPORTS)/handoff_flat_%.txt)
-HANDOFF_TIMING  = python3 $(FLOW_ROOT)/flow/check_handoff_timing.py
+# The models against flat timing of the final layout, one session a
+# corner: in laypnr, which writes the models, from the final database, and
+# in OpenSTA, the sign-off's timer, from the final netlist
+HANDOFF_FLAT        = $(HANDOFF_RUN)
+HANDOFF_FLAT_STA    = $(HANDOFF_STA) -threads 4
+HANDOFF_FIGURES     = $(HANDOFF_CORNERS:%=$(FLOW_REPORTS)/handoff_flat_%.txt)
+HANDOFF_STA_FIGURES = $(HANDOFF_CORNERS:%=$(FLOW_REPORTS)/handoff_flat_sta_%.txt)
+HANDOFF_TIMING      = python3 $(FLOW_ROOT)/flow/check_handoff_timing.py
 
 # $(call handoff_supplies,MODEL,OUT) adds the related supplies to a model
 handoff_supplies = python3 $(FLOW_ROOT)/flow/handoff_supplies.py $(1) $(2) --upf $(HANDOFF_DIR)/fcvt.upf \
@@ -576,46 +579,70 @@ flow-handoff-abstract-bad:
 	done; \
 	exit $$passed
 
-# The flat figures are made anew on every call, two corners at a time.
+# The flat figures are made anew on every call, two sessions at a time.
+# Each model must match the flat timing of laypnr and must not be
+# optimistic against that of OpenSTA.
 flow-handoff-timing:
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	rm -f $(HANDOFF_FIGURES)
-	$(MAKE) --no-print-directory -j 2 -f $(FLOW_ROOT)/tools/flow.mk $(HANDOFF_FIGURES)
+	rm -f $(HANDOFF_FIGURES) $(HANDOFF_STA_FIGURES)
+	$(MAKE) --no-print-directory -j 2 -f $(FLOW_ROOT)/tools/flow.mk $(HANDOFF_FIGURES) $(HANDOFF_STA_FIGURES)
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(HANDOFF_TIMING) $(HANDOFF_DIR)/fcvt_$$corner.lib $(FLOW_REPORTS)/handoff_flat_$$corner.txt --corner $$corner \
+	    $(HANDOFF_TIMING) $(HANDOFF_DIR)/fcvt_$$corner.lib $(FLOW_REPORTS)/handoff_flat_$$corner.txt \
+	        --signoff $(FLOW_REPORTS)/handoff_flat_sta_$$corner.txt --corner $$corner \
 	        > $(FLOW_LOGS)/handoff_timing_$$corner.log 2>&1 || status=1; \
 	    cat $(FLOW_LOGS)/handoff_timing_$$corner.log; \
 	done; \
 	exit $$status
 
-# Flat port timing of convert mode at one corner, from the constraints
-# without input drivers, as the models are written
-$(FLOW_REPORTS)/handoff_flat_%.txt:
-	@start=$$(date +%s); \
-	HANDOFF_LIBS="$(call flow_print,$(HANDOFF_LIBS_$*))" HANDOFF_CORNER=$* \
-	HANDOFF_NETLIST=$(ROUTED_NETLIST) HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	HANDOFF_SDC=$(FLOW_SDC) TIMING_MODE=convert PORT_DRIVERS=0 HANDOFF_FIGURES=$@.part \
-	    $(HANDOFF_FLAT) $(FLOW_ROOT)/flow/handoff_flat.tcl > $(FLOW_LOGS)/handoff_flat_$*.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/handoff_flat_$*.log; rm -f $@.part; exit 1; }; \
-	mv $@.part $@; \
-	echo "handoff_flat: $* took $$(($$(date +%s) - start)) s ($(FLOW_LOGS)/handoff_flat_$*.log)"
+# $(call handoff_flat,TIMER,DESIGN,NAME) writes the flat port timing of
+# convert mode at one corner, from the constraints without input drivers
+# as the models are written. DESIGN sets HANDOFF_ODB or HANDOFF_NETLIST.
+handoff_flat = start=$$(date +%s); \
+               HANDOFF_LIBS="$(call flow_print,$(HANDOFF_LIBS_$*))" HANDOFF_CORNER=$* $(2) \
+               HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=$(FLOW_SDC) TIMING_MODE=convert \
+               PORT_DRIVERS=0 HANDOFF_FIGURES=$@.part \
+                   $(1) $(FLOW_ROOT)/flow/handoff_flat.tcl > $(FLOW_LOGS)/$(3).log 2>&1 \
+                   || { tail -20 $(FLOW_LOGS)/$(3).log; rm -f $@.part; exit 1; }; \
+               mv $@.part $@; \
+               echo "$(3): took $$(($$(date +%s) - start)) s ($(FLOW_LOGS)/$(3).log)"
+
+$(HANDOFF_FIGURES): $(FLOW_REPORTS)/handoff_flat_%.txt:
+	@$(call handoff_flat,$(HANDOFF_FLAT),HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb,handoff_flat_$*)
+
+$(HANDOFF_STA_FIGURES): $(FLOW_REPORTS)/handoff_flat_sta_%.txt:
+	@$(call handoff_flat,$(HANDOFF_FLAT_STA),HANDOFF_NETLIST=$(ROUTED_NETLIST),handoff_flat_sta_$*)
+
+# $(call handoff_timing_fails,CASE,MODEL,REASON) runs the check of the fast
+# corner on a spoiled model, which must fail for REASON.
+handoff_timing_fails = if $(HANDOFF_TIMING) $(2) $(FLOW_REPORTS)/handoff_flat_fast.txt \
+                              --signoff $(FLOW_REPORTS)/handoff_flat_sta_fast.txt --corner fast \
+                              > $(HANDOFF_BAD)/timing_$(1).log 2>&1; then \
+                           echo "flow-handoff-timing-bad: $(1) passed"; passed=1; \
+                       elif grep -q -e '$(3)' $(HANDOFF_BAD)/timing_$(1).log; then \
+                           echo "flow-handoff-timing-bad: $(1) failed, as it must: $$(grep -m 1 -e '$(3)' \
+                               $(HANDOFF_BAD)/timing_$(1).log)"; \
+                       else \
+                           echo "flow-handoff-timing-bad: $(1) failed for another reason" \
+                               "($(HANDOFF_BAD)/timing_$(1).log)"; passed=1; \
+                       fi
 
 # The slow model checked as the fast one must fail on the egress
-# clock-to-output.
+# clock-to-output. A copy of the fast model with the setup of crd_count
+# lowered by 5 ps, where laypnr and OpenSTA agree, must fail as optimistic
+# against OpenSTA.
 flow-handoff-timing-bad:
-	@test -s $(FLOW_REPORTS)/handoff_flat_fast.txt && test -s $(HANDOFF_DIR)/fcvt_slow.lib \
-	    || { echo "$@: the fast figures or the slow model are missing, run flow-handoff first"; exit 1; }
+	@for file in $(FLOW_REPORTS)/handoff_flat_fast.txt $(FLOW_REPORTS)/handoff_flat_sta_fast.txt \
+	             $(HANDOFF_DIR)/fcvt_slow.lib $(HANDOFF_DIR)/fcvt_fast.lib; do \
+	    test -s $$file || { echo "$@: $$file is missing, run flow-handoff first"; exit 1; }; \
+	done
 	@mkdir -p $(HANDOFF_BAD)
-	@if $(HANDOFF_TIMING) $(HANDOFF_DIR)/fcvt_slow.lib $(FLOW_REPORTS)/handoff_flat_fast.txt --corner fast \
-	        > $(HANDOFF_BAD)/timing_slow_as_fast.log 2>&1; then \
-	    echo "$@: slow_as_fast passed"; exit 1; \
-	elif grep -q '^FAIL check_handoff_timing: fast: tx_data late against clk' $(HANDOFF_BAD)/timing_slow_as_fast.log; then \
-	    echo "$@: slow_as_fast failed, as it must: $$(grep -m 1 '^FAIL check_handoff_timing: fast: tx_data late' \
-	        $(HANDOFF_BAD)/timing_slow_as_fast.log)"; \
-	else \
-	    echo "$@: slow_as_fast failed for another reason ($(HANDOFF_BAD)/timing_slow_as_fast.log)"; exit 1; \
-	fi
+	python3 $(FLOW_CHECK_CASES)/handoff_model_shift.py $(HANDOFF_DIR)/fcvt_fast.lib \
+	    $(HANDOFF_BAD)/timing_optimistic_fast.lib crd_count setup_rising -5
+	@passed=0; \
+	$(call handoff_timing_fails,slow_as_fast,$(HANDOFF_DIR)/fcvt_slow.lib,^FAIL.* fast: tx_data late against clk:); \
+	$(call handoff_timing_fails,optimistic,$(HANDOFF_BAD)/timing_optimistic_fast.lib,^FAIL.* fast: crd_count setup .* optimistic); \
+	exit $$passed
 
 flow-clean:
 	rm -rf $(FLOW_STAMPS) $(FLOW_WORK)/results/asap7/fcvt/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/fcvt/$(FLOW_VARIANT) \
