@@ -390,7 +390,7 @@ ECO_CHECK_VARS = FLOW_VARIANT=eco FINAL_DIR=$(ECO_FINAL) GL_DIR=$(ECO_DIR)/gl RT
                  EQUIV_RTL_DIR=$(ECO_DIR)/equiv_rtl EQUIV_RTL_STAGES=$(ECO_DIR)/synth/stages
 
 signoff: release-1.0
-	$(MAKE) eco-src
+	$(MAKE) eco-synth
 	$(MAKE) eco
 	status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \

@@ -35,8 +35,14 @@ gds   = "build/flow/results/asap7/fcvt/eco/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/fcvt/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "gates of the old pk_idle cone that the patch leaves without a load are removed"
+except = ["u_pack._11566_", "u_pack._11625_", "u_pack._11626_", "u_pack._11648_", "u_pack._11974_",
+          "u_pack._12382_", "u_pack._12385_", "u_pack._12499_", "u_pack._12500_", "u_pack._12501_",
+          "u_pack._13689_", "u_pack._13859_", "u_pack._13862_", "u_pack._13900_", "u_pack._14837_",
+          "u_pack._14838_", "u_pack._14839_",
+          "u_power._119_", "u_power._120_", "u_power._121_", "u_power._122_", "u_power._123_"]
+reason = """the 17 u_pack gates formed release 1.0's pk_idle and drive nothing once the clamp takes the new \
+cone, so the ECO removes them; the 5 u_power gates between the clamp and the mode controller's registers \
+are resized in place to keep the new path's setup slack"""
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
@@ -50,5 +56,6 @@ max    = 200
 figure = "cells_moved"
 max    = 0
 
+# recorded, with no bound
 [[goal]]
 figure = "nets_rerouted"
