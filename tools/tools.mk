@@ -62,7 +62,7 @@ TIMER = $(OPENROAD_EXE) -exit
 -include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 
 # the functional ECO of release 1.1 on the routed database of release 1.0
--include $(FLOW_ROOT)/tools/eco.mk
+include $(FLOW_ROOT)/tools/eco.mk
 
 # ==========================================================================
 # Gate-level checks: poppy
