@@ -170,8 +170,9 @@ equiv: $(NETLIST)
 
 # The RTL and bench of release 1.0 stay as they are. The patches in eco/
 # are applied in name order to a copy, and the copy's design file names
-# the patched files in the order of design.json, with the bench run that
-# eco/02_mode_drain_classes.patch adds.
+# the patched files in the order of design.json. The design allows 12
+# bench runs, so the drains run that eco/02_mode_drain_classes.patch adds
+# runs in the ECO's own tests (tests/eco.mk).
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -201,7 +202,6 @@ $(ECO_DESIGN): $(STAMPS)/eco_src.sha
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	    d["bench"]["plusargs"].append("+test=drains"); \
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
 eco-lint: $(ECO_DESIGN)

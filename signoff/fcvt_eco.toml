@@ -38,11 +38,10 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_pack._11566_", "u_pack._11625_", "u_pack._11626_", "u_pack._11648_", "u_pack._11974_",
           "u_pack._12382_", "u_pack._12385_", "u_pack._12499_", "u_pack._12500_", "u_pack._12501_",
           "u_pack._13689_", "u_pack._13859_", "u_pack._13862_", "u_pack._13900_", "u_pack._14837_",
-          "u_pack._14838_", "u_pack._14839_",
-          "u_power._119_", "u_power._120_", "u_power._121_", "u_power._122_", "u_power._123_"]
+          "u_pack._14838_", "u_pack._14839_"]
 reason = """the 17 u_pack gates formed release 1.0's pk_idle and drive nothing once the clamp takes the new \
-cone, so the ECO removes them; the 5 u_power gates between the clamp and the mode controller's registers \
-are resized in place to keep the new path's setup slack"""
+cone, so the ECO removes them; the 5 u_power gates that it resizes behind the clamp keep their places, \
+so placement needs no entry for them"""
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
