@@ -525,6 +525,8 @@ flow-handoff-check-bad:
 	sed -f $(FLOW_CHECK_CASES)/handoff_upf_isolation.sed $(HANDOFF_DIR)/fcvt.upf > $(HANDOFF_BAD)/upf_isolation/fcvt.upf
 	$(call handoff_case,lib_supplies,fcvt_typ.lib)
 	sed -f $(FLOW_CHECK_CASES)/handoff_lib_supplies.sed $(HANDOFF_DIR)/fcvt_typ.lib > $(HANDOFF_BAD)/lib_supplies/fcvt_typ.lib
+	$(call handoff_case,lib_related,fcvt_slow.lib)
+	sed -f $(FLOW_CHECK_CASES)/handoff_lib_related.sed $(HANDOFF_DIR)/fcvt_slow.lib > $(HANDOFF_BAD)/lib_related/fcvt_slow.lib
 	$(call handoff_case,def_nets,fcvt.def)
 	awk '/^COMPONENTS /{listed = 1} listed && $$1 == "-" && cell == "" && $$3 ~ /_ASAP7_75t_/ {cell = $$2} \
 	     {print} /^NETS /{print "    - VSS ( " cell " VSS ) + USE GROUND ;"}' \
@@ -543,8 +545,8 @@ flow-handoff-check-bad:
 	$(call handoff_fails_each,upf_isolation,"reach the always-on domain without a clamp (1)" \
 	    "with the polarity of the isolation sense"); \
 	$(call handoff_fails_each,lib_supplies,"fcvt_typ.lib: supply pins VDD VSS differ from the LEF" \
-	    "fcvt_typ.lib: signal pins without a related supply (1): tx_sof" \
-	    "scan_in[0] on VDD and VSS"); \
+	    "fcvt_typ.lib: signal pins without a related supply (1): tx_sof"); \
+	$(call handoff_fails,lib_related,scan_in\[0\] on VDD_SW and VSS); \
 	$(call handoff_fails,def_nets,DEF supply connections in NETS); \
 	exit $$passed
 
