@@ -230,3 +230,80 @@ all passed, as did the gate-level runs on both netlists. A test stays planned un
        change in classes 0 and 3, and on the synthesized and final
        netlists of record (sign-off ``bench,gatesim``, 24 of 24); a copy
        of the RTL without both holds loses 48 words
+
+Table 2 gives the findings of the review of the ECO of release 1.1
+(specification, section 13), ECO-1 from the reading of the plan of the
+change and ER-1 to ER-5 from the reading of the change itself (the patch
+``eco/01_queue_occupancy.patch`` and the port buffers of the layout). E1
+is the ECO configuration's whole sign-off of the ECO layout at commit
+4356da3 (runs/eco_fcvt.rst, section 5), and the own checks named ran on
+the same build.
+
+.. list-table:: Table 2. Review findings of ECO 1.1
+   :header-rows: 1
+   :widths: 7 27 9 30 17 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - ECO-1
+     - A register stage on the new occupancy terms adds sinks to an
+       ``sw_clk`` leaf net, which the frozen clock tree counts, and has
+       no register name in the start database and no scan treatment.
+     - serious
+     - No register. The terms are combinational on the route of the head
+       counts into ``pk_idle``, ahead of its clamp.
+     - ``[frozen]`` clock tree of the ECO configuration, and the SS slack
+       of the ``pk_idle`` paths
+     - passes in E1: frozen clock tree 0 changes, no register added; SS slack through the clamp 59.6 ps (103.5 before), block +42.2 ps
+   * - ER-1
+     - The fabric credits and the packer's open flit still hold the
+       change in every bench run, so no run sees the new terms, and a
+       mutant that removes them passes the bench.
+     - moderate
+     - None in the design, since the terms are a second hold by intent.
+       The test removes the other holds and judges the queues at each
+       grant.
+     - ``make eco-mode-drain-case``, with release 1.0's copy as its bad
+       input
+     - passes; no mutant of E1's draw fell on the new terms
+   * - ER-2
+     - The path through the ``pk_idle`` clamp of the first patch grew from
+       433.2 to 534.3 ps at SS with ideal wires, against +114 ps of
+       slack on release 1.0's layout.
+     - moderate
+     - The head counts, lines and window are no longer repeated in the
+       packer's own idle terms, since the occupancy covers them (513.8
+       ps).
+     - SS slack of the ``pk_idle`` paths in the ECO stage and in E1
+     - passes: 59.6 ps at SS on the stage's extraction; E1 slack +42.2 ps
+   * - ER-3
+     - The ECO configuration's ``except`` list was empty, though the
+       stage removes gates of the old ``pk_idle`` cone.
+     - minor
+     - The list names the removed and resized gates of the stage's
+       report.
+     - ``[frozen]`` placement in E1
+     - passes in E1: 17 removed gates listed, placement 0 changes
+   * - ER-4
+     - With the port buffers on ``VDD`` the hand-off bad case that moves
+       ``scan_in[0]`` to ``VDD_SW`` no longer changes the model, and the
+       integration notes still ask the top to hold ``scan_in[3:0]`` low.
+     - minor
+     - The bad case spoils an always-on pin, and the notes describe the
+       ports of 1.1.
+     - ``flow-handoff-check-bad`` on the ECO's views
+     - passes on the ECO's views: 732 pins on VDD, both supply cases fail as they must
+   * - ER-5
+     - With the credit condition and the packer's terms taken out, a grant
+       at cycle 5575 finds every queue empty but 8 words in the packer's
+       open flit, which are lost, so a test judged by delivery fails.
+     - moderate
+     - The test is judged by the queues' occupancy at each grant. The loss
+       in the packer is printed, since the case itself takes out the
+       packer's term that holds those words.
+     - ``make eco-mode-drain-case``
+     - passes: 5 grants, none with a queued word; 8 packer words lost, listed

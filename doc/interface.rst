@@ -395,7 +395,11 @@ Bit     Macro
 The active mode (STATUS.MODE) follows CTRL.MODE_REQ once every counter of
 record equals its limit, no beat has arrived on ``rx_valid`` for 16 cycles,
 every queue is empty, no flit is open or being sent, and, for convert mode,
-the switched domain is on. Until then the block stays in its mode.
+the switched domain is on. Until then the block stays in its mode. A
+header queue is empty when its head, its tail FIFO and its macro hold no
+word and no macro read is on its way. The data queue is empty when it
+holds no complete or partial line, no claim that is not yet read, no read
+on its way and no chunk in its window.
 After reset the block is in convert mode with the switched domain off and
 no link credits granted, so the device can send no message.
 

@@ -35,7 +35,11 @@ s5 layout byte for byte from a clean clone and ended SIGNOFF PASS under
 the release bars, with the project's own checks and the hand-off views'
 check passing after it (run record signoff_fcvt, section 10). The first
 release run r1 (commit fbc765c) had failed only the record's missing
-outline figure ``die_aspect``. Section 14 gives the figures measured
+outline figure ``die_aspect``. ECO 1.1 (section 15) is made on release
+1.0's routed database. The ECO configuration's whole sign-off E1 of commit
+4356da3 ended SIGNOFF PASS and its own checks passed (run record
+eco_fcvt, section 5); the release run of 1.1 on a clean checkout is still
+to be made. Section 14 gives the figures measured
 in the runs, each with the run that made it. Figures that rest on the macros' typical-only models are marked
 as estimates.
 
@@ -672,14 +676,19 @@ empty, so that no received message is left in the conversion path. While
 the switched domain is isolated, the mode controller takes the packer as
 idle, since the packer's idle signal reads 0 through its clamp.
 
-The queue condition reads the header queues' head counts and the data
-queue's complete lines, so a head that the packer has just emptied counts
-as empty while the macro's next word is still on its way. The pop comes
-from a pick, so the picked words hold fabric credits and an open flit,
-and the change waits until they have been sent and their credits
-returned, by which time the head holds the next word. ``+test=modes``
-requests the change to bypass in and around such cycles under withheld
-fabric credits and loses no message.
+The queue condition reads each header queue's whole occupancy (head,
+tail FIFO, macro and a macro read on its way) and the data queue's
+(complete and partial lines, claims not yet read, reads on their way and
+the window). Each queue forms its own ``occupied`` flag in the switched
+domain, and the packer's idle flag takes their NOR ahead of its clamp
+(section 15). ``+test=modes`` and ``+test=drains`` request the change to
+bypass while a head is empty over a loaded tail, macro or data line, in
+every class, and lose no message.
+
+Release 1.0 read only the head counts and the complete lines, so a head
+that the packer had just emptied counted as empty while the macro's next
+word was on its way. There the picked words' fabric credits and open flit
+held the change until the head had its next word (design review, MC-1).
 
 Convert mode starts with the domain on when the mode changes to convert,
 and when the domain reaches ON in convert mode. The device is then granted
@@ -1753,3 +1762,75 @@ same figures (run record signoff_fcvt, sections 9 and 10).
      - ``gl-iso``
      - no unknown in 2,000 cycles after the power-down, with
        ``test_mode`` low and high (s5 netlist)
+
+15 ECO 1.1
+==========
+
+Release 1.1 is release 1.0 with one functional ECO made on its routed
+database. The RTL and bench of release 1.0 stay as they are, and the ECO's
+changes to them are patches in ``eco/`` that the build applies to a copy
+(``make eco-src``). Release 1.0's database still rebuilds byte for byte
+(``make release-1.0``, against ``runs/release_1.0.sha256``).
+
+15.1 Changes
+------------
+
+The ECO makes two changes, which Table 20 lists.
+
+.. list-table:: Table 20. Changes of ECO 1.1
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Change
+     - Release 1.0
+     - Release 1.1
+   * - Queue condition of the mode change (section 6.2)
+     - head counts and complete lines only
+     - every queue's whole occupancy, combinational in PD_SW, into
+       ``pk_idle`` ahead of its clamp (``eco/01_queue_occupancy.patch``)
+   * - Supply of ``scan_in[3:0]``
+     - first cells in PD_SW, so the ports relate to ``VDD_SW``
+     - a port buffer on ``VDD`` in the always-on corridor beside each
+       south pin, so all 732 signal pins relate to ``VDD``
+
+No register is added, so the clock trees keep their sinks and the scan
+chains their lengths and order. A port buffer is no scan cell, and its
+output enters PD_SW as the other always-on signals into the switched units
+do, without a clamp. The bench gains the run ``+test=drains``
+(``eco/02_mode_drain_classes.patch``), which requests a change to bypass
+during a drain of each class in turn. The sign-off takes at most 12 bench
+runs, so this run stands in the ECO's own tests (``tests/eco.mk``) on the
+patched RTL and on both of its netlists.
+
+15.2 How the ECO is made
+------------------------
+
+``make eco`` works on release 1.0's routed database. It synthesizes the
+patched copy with the same script, copies the fan-in cone of the
+``pk_idle`` clamp's input from the new netlist into the database (the cone
+ends at registers, whose names match, and the clamp is a kept cell of the
+same name in both), removes the gates of the old cone that then drive
+nothing, and inserts the four port buffers. Only new and resized cells
+are legalized, with every other cell locked. The changed nets are routed
+again by incremental global and detailed routing, and fill, supply
+connections and the final reports follow. The clock trees are not
+rebuilt.
+
+The sign-off configuration ``signoff/fcvt_eco.toml`` includes the same
+limits and names the patched RTL, its netlist and the ECO's layout. Its
+frozen table starts from release 1.0's routed database and keeps the
+ports, pins, pin order, outline, clock trees and placement, with the
+removed gates listed. The gates that the stage only resizes keep their places,
+so the frozen check needs no entry for them. Its own goals are at most 200
+cells added and none moved.
+
+15.3 Timing budget
+------------------
+
+The new terms take the route of the head counts, from the queue rows along
+the north edge to the packer, then through the clamp to the mode
+controller in the south corridor. With ideal wires at SS, the worst path
+through the clamp is 433.2 ps in release 1.0's netlist and 513.8 ps in the
+patched one. Release 1.0's layout has 103.5 ps of slack on that path at SS
+in the flow's extraction, which leaves room for the added levels.
+

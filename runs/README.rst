@@ -186,6 +186,26 @@ that global routing keeps.
      - 0
      - 43,624 core
      - signoff_fcvt.rst, section 10
+   * - ECO 1.1 stage (make eco on release 1.0's database)
+     - 4356da3
+     - GDS of variant eco, 97 cells added, 17 removed, 0 moved
+     - +59.6 through the pk_idle clamp (SS, flow extraction)
+     - 0
+     - +6.9 (flow)
+     - incremental
+     - 0 (router)
+     - 43,624 core
+     - eco_fcvt.rst, sections 2 to 4
+   * - whole sign-off E1 of ECO 1.1 (fcvt_eco.toml, --record)
+     - 4356da3
+     - GDS, whole sign-off SIGNOFF PASS, own checks, hand-off views
+     - +42.2 (SS, sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - incremental
+     - 0
+     - 43,624 core
+     - eco_fcvt.rst, section 5; handoff_fcvt.rst, section 10
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs

@@ -407,3 +407,105 @@ BGNLIB or BGNSTR, and no other.
 
 The record-by-record comparison of the GDS was a one-off script, not
 committed; the view check does not compare GDS files.
+
+10 Views of the ECO layout and the new checks
+=============================================
+
+``make flow-handoff FLOW_VARIANT=eco`` wrote the views from the ECO's
+layout (runs/eco_fcvt.rst) of commit 4356da3 into ``build/handoff_eco``,
+and three checks judged them: the view check of section 6, the abstract
+check (``flow/check_handoff_abstract.py``) and the timing check of the
+models (``flow/check_handoff_timing.py``). All three passed, as did every
+bad case of the three checks on these views. The timing check's flat runs
+took 4 to 6 s a corner in the router's timer and 210 to 230 s in
+OpenSTA, two at a time on 4 threads each.
+
+10.1 Supply connections
+-----------------------
+
+Release 1.0's DEF lists 3,338 supply connections of 1,669 cells in NETS
+(1,635 scan-enable tree buffers, 17 isolation-enable tree cells, 12 macro
+clock buffers and five repair buffers). These cells were made by scripts
+or repair and got their supplies by a plain pin connection, which leaves
+the pin unmarked, so the DEF writer puts it under NETS. The ECO stage marks
+every pin on a supply net special before it writes its database
+(``flow/special_supplies.tcl``), and the view check now fails on any
+supply connection in NETS. On release 1.0's views it fails as it must.
+
+.. code-block:: text
+
+   check_handoff: UPF supply ports VDD VDD_SW VSS as the DEF and LEF pins, 0 switches; DEF supply connections 275896 in SPECIALNETS, 0 in NETS, VSS to every cell
+   check_handoff: UPF PD_SW 83838 instances on VDD_SW (14 patterns, 7811 names)
+   check_handoff: UPF PD_AO 37465 instances on VDD (16 patterns, 8195 names, 0 by the scope alone)
+   check_handoff: fcvt_slow.lib supply pins VDD VDD_SW VSS, 732 pins related (732 on VDD) as the DEF's cells at each port
+   check_handoff: clk to egress outputs (258), late, at 20 ps and 4 fF: fast 305.0 ps, slow 530.6 ps
+   check_handoff: clk minimum period: fast 583.0 ps, slow 860.4 ps
+   PASS check_handoff: /work/main/build/handoff_eco
+
+10.2 Abstract against the GDS
+-----------------------------
+
+The abstract check compares the LEF's size and origin with the GDS's die
+area, and each LEF pin's layers and rectangles with the pin shapes and
+labels of the GDS, on the layer map of the platform's layer file.
+
+.. code-block:: text
+
+   check_handoff_abstract: outline LEF SIZE 298.62 x 149.31 um, ORIGIN 0 0; GDS DIEAREA 298.62 x 149.31 um
+   check_handoff_abstract: pins LEF 735, GDS 735 (627 on M4, 105 on M5, 3 on M9); 925 LEF rectangles against 925 GDS pin shapes; 735 labels
+   check_handoff_abstract: 735 pins with equal layers and shapes, 0 on other layers, 0 with other shapes
+
+``tx_sof`` moved by one M4 track (0.048 um) in the LEF alone, and in the
+GDS alone (``tests/cases/handoff_move_pin.py``), fails both times with
+``pin shapes of the LEF differ from the GDS (1): tx_sof on M4``. The check
+does not compare obstructions, nor the LEF size with the GDS's outer
+extent.
+
+10.3 Models against flat timing
+-------------------------------
+
+The timing check reads each model's tables at the conditions of the
+constraints (no input drivers, so 0 ps of slew, and the pin's capacitance
+plus the 4 fF load) for every port and check (input setup and hold, late
+and early clock-to-output) and compares them with flat timing of the
+routed block in convert mode at the model's corner, one session a corner.
+The model must match the flat timing of the timer that wrote it within
+1 ps or 1%, and must not be optimistic by more than that against flat
+OpenSTA timing, the sign-off's timer. Table 9 gives the result for the
+views of 1.1; 2,833 figures in 66 port groups are compared at each
+corner.
+
+.. list-table:: Table 9. Models of 1.1 against flat timing
+   :header-rows: 1
+
+   * - Corner
+     - Against the writer's timer
+     - Against OpenSTA
+   * - slow
+     - 0 misses
+     - none optimistic; pessimistic ``rx_valid`` setup +9.62 ps,
+       ``tx_ready`` setup +6.74 ps and hold +4.06 ps
+   * - fast
+     - 0 misses
+     - none optimistic; +6.08, +3.68 and +2.33 ps
+   * - typ
+     - 0 misses
+     - none optimistic; +7.30, +4.67 and +2.64 ps
+
+The pessimistic groups come from a term that the router's timer adds to
+AND-OR arcs for inputs that switch together and OpenSTA does not (AO33x2
+B1 to Y of ``u_ingress._0741_``, 69.09 ps in the table, 86.66 ps in the
+router's timer and 72.57 ps in OpenSTA after the 5% derate), so the check
+prints them as notes. The models cannot carry the exceptions of the
+constraints, which the check lists with their figures: the bounds to
+``pd_req`` and ``scan_out`` (112.9 and 283.6 ps from the launching
+register at TT, against 363.4 and 538.2 ps from the clock port in the
+model), their false hold paths, and the bounds from ``pd_pgood``,
+``rst_n``, ``prst_n`` and ``scan_in``.
+
+The slow model checked as the fast one fails (``tx_data late against clk:
+512 of 512 model figures differ``), and so does the fast model with the
+40 ``crd_count`` setup tables lowered by 5 ps (``optimistic against the
+sign-off flat timing``). Release 1.0's models against the flat timing of
+the ECO's layout differ only in the setup of ``scan_in[3:0]``, by up to
+82.5 ps at SS, which the new port buffers add.

@@ -23,3 +23,27 @@ fcvt,setup_slack_ns,0.042218
 fcvt,synth_cells,104645
 fcvt,timed_endpoints,205381
 fcvt,wire_length_um,1.24479e+06
+fcvt-eco,bench_bypass_latency_cycles,8
+fcvt-eco,bench_bypass_power_from_ns,580.7
+fcvt-eco,bench_bypass_power_to_ns,1640.6
+fcvt-eco,bench_convert_beat_latency_cycles,25
+fcvt-eco,bench_convert_latency_cycles,16
+fcvt-eco,bench_cycles,1876
+fcvt-eco,bench_dense_flit_cycles,4.99
+fcvt-eco,bench_flit_cycles,2
+fcvt-eco,bench_power_from_ns,255.7
+fcvt-eco,bench_power_to_ns,1320.9
+fcvt-eco,cell_area_um2,18032.9
+fcvt-eco,core_area_um2,43624.1
+fcvt-eco,die_area_um2,44587
+fcvt-eco,die_aspect,2
+fcvt-eco,excepted_endpoints,46092
+fcvt-eco,exceptions,26
+fcvt-eco,hold_slack_ns,0.006756
+fcvt-eco,max_delays_ns,0.888
+fcvt-eco,period_ns,0.888
+fcvt-eco,power_mw,176.185
+fcvt-eco,setup_slack_ns,0.042229
+fcvt-eco,synth_cells,105184
+fcvt-eco,timed_endpoints,205381
+fcvt-eco,wire_length_um,1.246e+06
