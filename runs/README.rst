@@ -311,3 +311,10 @@ release 1.0 (signoff_fcvt.rst, section 10).
 
 The CI run of commit 5250d06 (the records of release 1.0) passed on a
 clean clone with an empty HOME in 21 min 49 s.
+
+The CI run of commit c1d431a (the ECO's records, with the ECO
+configuration's lock, design and bench checks) passed on a clean clone
+with an empty HOME in 19 min 5 s. A clean clone of the same commit rebuilt
+release 1.0 byte for byte, the ECO's layout byte for byte that of E1 and
+its hand-off views, which passed their checks, in 29.5 minutes without
+the sign-off (eco_fcvt.rst, section 5).

@@ -297,11 +297,21 @@ their words leave at most two a cycle until their data fills the window
 while the macro refills one a cycle, so for these classes the case is
 reached at the data queue and not at the header queue.
 
+A clean clone of commit c1d431a with an empty build folder then ran
+``make release-1.0``, ``make eco-src``, ``make eco-synth``, ``make eco``
+and ``make flow-handoff FLOW_VARIANT=eco`` in 29.5 minutes, without the
+sign-off. Release 1.0's database matched ``runs/release_1.0.sha256``, the
+ECO's ``6_final`` DEF, netlist, database and SPEF came out byte for byte
+those of E1 (DEF SHA-256 69a4c48b..., netlist 04373606...), the LEF, the
+three models and the UPF equal E1's views, and the three hand-off checks
+passed.
+
 7 Not checked
 =============
 
 - The release run of 1.1 on a clean checkout with the release bars has not
-  been made; E1 ran on the working build.
+  been made; E1 ran on the working build, and the clean clone above
+  rebuilt the layouts and views without the sign-off.
 - No bench run sees the new terms while the other holds stand, so a mutant
   that removes them would pass the bench (design review, ER-1); E1's draw
   placed no mutant there.
