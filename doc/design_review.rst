@@ -237,7 +237,10 @@ change and ER-1 to ER-5 from the reading of the change itself (the patch
 ``eco/01_queue_occupancy.patch`` and the port buffers of the layout). E1
 is the ECO configuration's whole sign-off of the ECO layout at commit
 4356da3 (runs/eco_fcvt.rst, section 5), and the own checks named ran on
-the same build.
+the same build. The release run r3 of commit c055254 (release 1.1;
+runs/eco_fcvt.rst, section 8) ran the same sign-off under the release
+bars, the same own checks and the ECO's drain tests again on a clean
+clone, and each passed with the same figures.
 
 .. list-table:: Table 2. Review findings of ECO 1.1
    :header-rows: 1

@@ -26,7 +26,11 @@ release bars as release 1.0, and its hand-off views passed their check
 (section 10 there).
 
 Release 1.1 is s5 with one functional ECO (fcvt specification and plan,
-section 15; runs/eco_fcvt.rst). The mode controller waits for every word
+section 15; runs/eco_fcvt.rst). The release run r3 of commit c055254
+rebuilt it from a clean clone, signed it off under the release bars with
+the ECO configuration, and its hand-off views passed their three checks
+(runs/eco_fcvt.rst, section 8). The views of 1.1 are those of r3, equal
+to those written after E1 but for the GDS's record dates. The mode controller waits for every word
 in the queues, and ``scan_in[3:0]`` get port buffers on ``VDD``. The ECO
 keeps the outline, pins, pin order, grid, clock trees, scan chains and
 the place of every cell of s5, and adds 97 cells, so the figures of those

@@ -38,8 +38,11 @@ release run r1 (commit fbc765c) had failed only the record's missing
 outline figure ``die_aspect``. ECO 1.1 (section 15) is made on release
 1.0's routed database. The ECO configuration's whole sign-off E1 of commit
 4356da3 ended SIGNOFF PASS and its own checks passed (run record
-eco_fcvt, section 5); the release run of 1.1 on a clean checkout is still
-to be made. Section 14 gives the figures measured
+eco_fcvt, section 5). Release 1.1 is made from commit c055254: its release
+run r3 rebuilt release 1.0 and the ECO byte for byte from a clean clone,
+ended SIGNOFF PASS under the release bars with the ECO configuration, and
+the project's own checks and the hand-off views' checks passed after it
+(run record eco_fcvt, section 8). Section 14 gives the figures measured
 in the runs, each with the run that made it. Figures that rest on the macros' typical-only models are marked
 as estimates.
 

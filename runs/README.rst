@@ -206,6 +206,16 @@ that global routing keeps.
      - 0
      - 43,624 core
      - eco_fcvt.rst, section 5; handoff_fcvt.rst, section 10
+   * - release run r3, release 1.1 (clean clone, release bars)
+     - c055254
+     - 1.0 byte for byte, ECO GDS (E1's byte for byte), whole sign-off SIGNOFF PASS, own checks, hand-off views
+     - +42.2 (SS, sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - incremental
+     - 0
+     - 43,624 core
+     - eco_fcvt.rst, section 8
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs
@@ -279,8 +289,13 @@ target from the layout named. The README shows the floorplan picture.
    * - floorplan_fcvt.png
      - regions, macros by role, placed cells by supply net, signal pins
        by side and interface
-     - s5, ``6_final.def``
-     - ``make picture``
+     - ECO 1.1 (variant eco), ``6_final.def``
+     - ``make picture FINAL_DIR=build/flow/results/asap7/fcvt/eco``
+   * - route_fcvt_eco.png
+     - cells, macros, pins, fence and signal wires
+     - ECO 1.1 (variant eco), ``6_final.def``
+     - ``flow-route-picture FLOW_VARIANT=eco
+       FLOW_ROUTE_PICTURE=runs/route_fcvt_eco.png``
    * - route_fcvt.png
      - cells, macros, pins, fence and signal wires
      - s5, ``6_final.def``
@@ -318,3 +333,13 @@ with an empty HOME in 19 min 5 s. A clean clone of the same commit rebuilt
 release 1.0 byte for byte, the ECO's layout byte for byte that of E1 and
 its hand-off views, which passed their checks, in 29.5 minutes without
 the sign-off (eco_fcvt.rst, section 5).
+
+The release run r3 of commit c055254 ran ``make handoff
+SIGNOFF_ARGS="--release -j 4"`` on a clean clone with an empty build
+folder from 23:52 on 2026-12-25 to 01:58 UTC on 2026-12-26 (126
+minutes, exit 0). Release 1.0 rebuilt as ``runs/release_1.0.sha256``
+gives it, the ECO's layout came out byte for byte E1's, the ECO
+configuration's whole sign-off ended SIGNOFF PASS with the release bars
+(30 passed, record 26 of 26), and the own checks, the ECO's drain tests
+and the three hand-off checks passed: release 1.1 (eco_fcvt.rst,
+section 8).

@@ -309,16 +309,165 @@ passed.
 7 Not checked
 =============
 
-- The release run of 1.1 on a clean checkout with the release bars has not
-  been made; E1 ran on the working build, and the clean clone above
-  rebuilt the layouts and views without the sign-off.
 - No bench run sees the new terms while the other holds stand, so a mutant
-  that removes them would pass the bench (design review, ER-1); E1's draw
-  placed no mutant there.
+  that removes them would pass the bench (design review, ER-1); the
+  mutant draws of E1 and r3 placed no mutant there.
 - The port buffers ``eco_port_scan_in_0`` and ``_1`` came out as HB1xp67
   after repair; shift timing at FF was judged by the sign-off's slack
   (+6.8 ps hold in every mode) and not on its own.
 - The repair's 107 ps of setup uncertainty behind the clamp is set from
   the runs of this stage, not derived.
-- The pictures of the README were redrawn from the ECO's DEF; the routed and
-  congestion pictures are still those of s5.
+- The congestion picture is still that of s5: the ECO's incremental global
+  routing writes no map of its own. The routed picture of the ECO's layout
+  is ``runs/route_fcvt_eco.png`` (``make -f tools/flow.mk
+  flow-route-picture FLOW_VARIANT=eco
+  FLOW_ROUTE_PICTURE=runs/route_fcvt_eco.png``, from the ECO's
+  ``6_final.def``).
+- The GDS of the ECO is equal to E1's in every record but the dates of
+  its library and structures (BGNLIB and BGNSTR, 297 records), which the
+  GDS writer stamps at each run; release 1.0's GDS differs from r2's in the
+  same way. The hashes that make checks are those of the DEF, netlist,
+  database and SPEF.
+
+8 Release run r3 (release 1.1)
+==============================
+
+The release run r3 ran on a clean clone of commit c055254, with an empty
+build folder, as ``make handoff SIGNOFF_ARGS="--release -j 4"``, from
+23:52:51 on 2026-12-25 to 01:58:36 UTC on 2026-12-26 (126 minutes, exit
+0). The steps and their times, from the make log and the files' times:
+
+.. list-table:: Table 6. Steps of r3
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Time
+     - Result
+   * - synthesis and the layout flow of release 1.0 (``make release-1.0``)
+     - 14 min
+     - ``sha256sum -c runs/release_1.0.sha256``: ``6_final`` DEF, netlist,
+       SPEF and database OK, so r2's sign-off stands for release 1.0
+   * - ``eco-src``, ``eco-synth``, ``make eco``
+     - 6 min
+     - 105,196 cells synthesized; 97 added, 17 removed, 5 resized, 0
+       moved, 287 nets rewired, 0 router violations; ``6_final`` DEF,
+       netlist, database and SPEF byte for byte E1's (DEF 69a4c48b...,
+       netlist 04373606..., database 5031b64a..., SPEF cdea2f68...)
+   * - ``signoff run signoff/fcvt_eco.toml --release -j 4``
+     - 83 min
+     - **SIGNOFF PASS** fcvt-eco: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults. ``not_run`` is empty in its report.json
+   * - own checks on the ECO's netlist and the patched RTL
+     - 13 min
+     - all pass (below)
+   * - ``flow-handoff FLOW_VARIANT=eco``
+     - 8 min
+     - the view check, the LEF-against-GDS check and the model-against-flat
+       timing check at each corner pass
+
+The command's report lines:
+
+.. code-block:: text
+
+   signoff 1.6d: fcvt-eco (block, asap7); logs in /var/cache/fcvt-rel3/signoff/fcvt-eco
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 205 s
+   PASS  frozen       7 of 7 items passed, 299 s
+           note: placement: frozen.except allows 17 changes
+   PASS  equiv        6 of 6 items passed, 959 s
+   PASS  lvs          7 of 7 items passed, 1340 s
+   PASS  bench        16 of 16 items passed, 1551 s
+   PASS  coverage     3 of 3 items passed, 1801 s
+   PASS  power        4 of 4 items passed, 2002 s
+   PASS  ir           3 of 3 items passed, 2306 s
+   PASS  slack        84 of 84 items passed, 2373 s
+   PASS  gatesim      24 of 24 items passed, 2511 s
+   PASS  drc          3 of 3 items passed, 3208 s
+   PASS  rtl          7 of 7 items passed, 3438 s
+           note: not a full proof: 341 of 68550 compare points rest on 20000 random cycles (u_bypass.bp_ack_valid, u_bypass.bp_crc_error, u_bypass.bp_retry_sent and 338 more)
+   PASS  mutants      2 of 2 items passed, 3682 s
+   PASS  clocks       32 of 32 items passed, 4662 s
+   PASS  routing      6 of 6 items passed, 4985 s
+   PASS  goals        9 of 9 items passed, 0 s
+           note: nets_rerouted = 346, with no bound
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS fcvt-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check's seven items are those of E1 (section 5): ports, pins,
+pin order, outline, clock tree and placement 0 changes, and no ``except``
+name that matches no change. The goals gave ``cells_added`` 97 (at most
+200) and ``cells_moved`` 0 (at most 0). Every figure of the report equals
+E1's: setup +42.2 ps at SS and hold +6.8 ps at FF in every mode, IR drop
+1.31% on ``VDD`` (9.14 mV), 2.22% on ``VDD_SW`` (15.5 mV) and 2.31% on
+``VSS`` (16.2 mV), power 176.2 mW (macros 106.5 mW), clk skew 25.4 ps and
+mean arrival 325.7 ps at SS, 105,184 synthesized and 121,291 placed cells,
+utilization 60.5%, 1,245,995 um of wire, 0 router violations, 0 DRC
+errors outside the rules that stock blocks break, coverage 99.6% of
+lines and 98.7% of branches, mutants 93.3% and 95% with the survivors 7,
+29 and 95. The command does not write the record in a release run; its
+record check compared the 24 figures of ``fcvt-eco`` in
+``runs/signoff.csv`` (written by E1) and passed all 26 items.
+
+The own checks, in the same make:
+
+.. code-block:: text
+
+   PASS gl-scan
+   PASS gl-iso
+   PASS gl-reset
+   PASS gl-bist
+   bist-stuck: BIST fails with the stuck bit, and the test fails with the good model
+   PASS check_slvt: 9131 of 121291 standard cells are SLVT, 7.5% (at most 32%), 12 macros left out
+   PASS check_regions: PD_SW 60.8% of 28716 um2, always-on 60.0% of 14908 um2, 0.8 points apart (at most 10)
+   PASS check_clocks: slow convert clk, 21934 registers, insertion 320.9 to 344.5 ps (mean 332.2, at most 355), skew 23.7 ps (at most 30), clock-pin slew up to 35.7 ps
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   PASS tests/unit/... (11 unit benches, the packer's adapted to its new input)
+   PROBE class 0: 69 hits, 69 at the header queue and 0 at the data queue
+   PROBE class 1: 577 hits, 0 at the header queue and 577 at the data queue
+   PROBE class 2: 15 hits, 15 at the header queue and 0 at the data queue
+   PROBE class 3: 69 hits, 69 at the header queue and 0 at the data queue
+   PROBE class 4: 595 hits, 0 at the header queue and 595 at the data queue
+   PROBE grants to bypass: 52, 0 of them with words queued
+   mode-drain-case: the drain loses words when the mode controller reads the queues alone
+   eco-mode-drain-case: no bypass grant with a word in a queue
+
+The drain case on the patched copy lost 8 words of the packer's open flit
+at the grant of cycle 5576, as in section 6, and the release 1.0 copy
+granted with 40 words queued and lost 48.
+
+The hand-off views, written from the ECO's database:
+
+.. code-block:: text
+
+   check_handoff: UPF PD_SW 83838 instances on VDD_SW (14 patterns, 7811 names)
+   check_handoff: UPF PD_AO 37465 instances on VDD (16 patterns, 8195 names, 0 by the scope alone)
+   check_handoff: UPF supply ports VDD VDD_SW VSS as the DEF and LEF pins, 0 switches; DEF supply connections 275896 in SPECIALNETS, 0 in NETS, VSS to every cell
+   check_handoff: fcvt_slow.lib supply pins VDD VDD_SW VSS, 732 pins related (732 on VDD) as the DEF's cells at each port
+   PASS check_handoff: /work/rel3/build/handoff
+   check_handoff_abstract: 735 pins with equal layers and shapes, 0 on other layers, 0 with other shapes
+   PASS check_handoff_abstract: /work/rel3/build/handoff/fcvt.lef against /work/rel3/build/handoff/fcvt.gds
+   PASS check_handoff_timing: slow: 2833 model figures within 1 ps or 1% of the writer's flat timing, none optimistic by more than that against the sign-off flat timing
+   PASS check_handoff_timing: fast: 2833 model figures within 1 ps or 1% of the writer's flat timing, none optimistic by more than that against the sign-off flat timing
+   PASS check_handoff_timing: typ: 2833 model figures within 1 ps or 1% of the writer's flat timing, none optimistic by more than that against the sign-off flat timing
+
+The three models were written one corner a session, from the constraints
+without input drivers. The views equal E1's (``build/handoff_eco``) byte
+for byte but the GDS, whose record dates differ (section 7). The
+pessimism of the models against the sign-off timer at ``rx_valid`` setup
+and ``tx_ready`` stands as in runs/handoff_fcvt.rst, section 10.3.
+
+What r3 did not check. The sign-off's notes stand as in r2
+(runs/signoff_fcvt.rst, section 10): the macros' timing views are typical
+only and their power is what Liberty and ``power.macro_mw`` state; the
+drc deck ran on 90 of the die's 450 windows; lvs traced metal and vias to
+the cells' pins with no device extracted; equiv and rtl compare with
+``scan_en`` at 0 and leave the scan outputs out; rtl left 341 points to
+random cycles, for which the project's proof (``equiv-rtl``, EQUIVALENT
+above) stands; crossings does not search the scan paths or the shift
+mode; the IR drop is static, with ideal supplies at the bumps; current
+density is not judged. No UPF tool read the hand-off UPF, and no
+top-level flow read the hand-off views. Release 1.0's own sign-off
+(``make signoff-1.0``) was not run again in r3: release 1.0's database
+rebuilt byte for byte, so r2 stands for it. The command's time-outs were
+not reached. The items of section 7 stay open.
