@@ -343,3 +343,6 @@ configuration's whole sign-off ended SIGNOFF PASS with the release bars
 (30 passed, record 26 of 26), and the own checks, the ECO's drain tests
 and the three hand-off checks passed: release 1.1 (eco_fcvt.rst,
 section 8).
+
+The CI run of commit 2b56636 (the records of release 1.1) passed on a
+clean clone with an empty HOME in 19 min 11 s.
