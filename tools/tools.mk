@@ -61,8 +61,8 @@ TIMER = $(OPENROAD_EXE) -exit
 # the layout flow's targets and variables
 -include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 
-# the functional ECO of release 1.1 on the routed database of release 1.0
-include $(FLOW_ROOT)/tools/eco.mk
+# tools/eco.mk, the functional ECO of release 1.1 on the routed database
+# of release 1.0, runs at commit c055254 and is not read here
 
 # ==========================================================================
 # Gate-level checks: poppy
