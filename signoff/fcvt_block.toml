@@ -2,8 +2,9 @@
 # fcvt_block.toml : modes, macros, crossings and inserted logic of fcvt
 # ============================================================================
 
-# Shared by the sign-off of release 1.0 (fcvt.toml) and of the ECO
-# (fcvt_eco.toml), which differ only in their design, netlists and layout.
+# Shared by the sign-off of the design (fcvt.toml) and of the ECO of
+# release 1.1 (fcvt_eco.toml), which differ only in their design, netlists
+# and layout.
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -58,7 +59,7 @@ model = ["rtl/models/fakeram7_256x256.v"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "prst_n"]
-reason = "outside pins, asserted asynchronously into fcvt_reset_sync and released through it"
+reason = "outside pins, asserted asynchronously into fcvt_reset_sync and released through it; the APB side reads rst_n's copy on pclk as data only through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
