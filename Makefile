@@ -2,6 +2,13 @@
 # Makefile : fcvt build, checks, sign-off and hand-off views
 # ==========================================================================
 
+# The design is release 1.0's RTL and bench with the patches of eco/
+# applied to a copy (build/eco/src), synthesized to build/eco/synth and
+# laid out by a whole run of the flow, variant v12
+FLOW_VARIANT ?= v12
+FLOW_NETLIST ?= $(CURDIR)/build/eco/synth/fcvt.v
+export FLOW_VARIANT FLOW_NETLIST
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
@@ -21,7 +28,7 @@ SYNTH_DIR := build/synth
 NETLIST   := $(SYNTH_DIR)/fcvt.v
 
 .PHONY: all rtl lint bench units bist-stuck mode-drain-probe mode-drain-case synth synth-timing equiv \
-        equiv-place model tools-check place early check ci signoff signoff-checks handoff picture \
+        equiv-place model tools-check layout place early check ci signoff handoff picture \
         formal formal-sanity clean FORCE
 
 all: synth
@@ -165,14 +172,14 @@ equiv: $(NETLIST)
 	$(EQUIV) $(NETLIST) $(SYNTH_DIR)/words.v build/equiv
 
 # ==========================================================================
-# ECO 1.1: patched copy of the RTL and bench
+# Patched copy of the RTL and bench
 # ==========================================================================
 
 # The RTL and bench of release 1.0 stay as they are. The patches in eco/
 # are applied in name order to a copy, and the copy's design file names
 # the patched files in the order of design.json. The design allows 12
 # bench runs, so the drains run that eco/02_mode_drain_classes.patch adds
-# runs in the ECO's own tests (tests/eco.mk).
+# runs in the patched design's own tests (tests/eco.mk).
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -221,21 +228,25 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 	grep 'FLOW-040' $(ECO_DIR)/synth.log
 	test -s $@
 
-# tests of the ECO on the patched RTL and its netlists
+# tests of the patched RTL and its netlists
 include tests/eco.mk
 
 # ==========================================================================
 # Layout
 # ==========================================================================
 
+# The whole run to the routed, repaired layout
+layout: $(ECO_NETLIST)
+	$(MAKE) flow-eco
+
 place: $(PLACED_DEF)
 
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(NETLIST)
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(ECO_NETLIST)
 	$(MAKE) flow-place
 
 # the netlist of the placed design against the RTL, scan held in function
 equiv-place: $(PLACED_NETLIST)
-	$(EQUIV_PLACED) $(PLACED_NETLIST) $(SYNTH_DIR)/words.v build/equiv_place
+	$(EQUIV_PLACED) $(PLACED_NETLIST) $(ECO_DIR)/synth/words.v build/equiv_place
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
@@ -261,11 +272,10 @@ formal-sanity: | build
 # ==========================================================================
 
 ci: | build
-	$(MAKE) units
-	$(MAKE) bist-stuck
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco
+	$(MAKE) eco-units
+	$(MAKE) bist-stuck $(DESIGN_CHECK_VARS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) equiv-place
 	$(MAKE) early
@@ -275,7 +285,7 @@ ci: | build
 # Gate-level checks of the final netlist
 # ==========================================================================
 
-FINAL_DIR     ?= build/flow/results/asap7/fcvt/base
+FINAL_DIR     ?= build/flow/results/asap7/fcvt/$(FLOW_VARIANT)
 FINAL_NETLIST ?= $(FINAL_DIR)/6_final.v
 FINAL_DEF     ?= $(FINAL_DIR)/6_final.def
 GL_DIR        ?= build/gl
@@ -357,52 +367,28 @@ picture: | build
 # its figures with the committed record.
 SIGNOFF_ARGS ?=
 
-ECO_CONFIG := signoff/fcvt_eco.toml
-ECO_FINAL  := build/flow/results/asap7/fcvt/eco
+# Release 1.0 and release 1.1, the ECO on its routed database (tools/eco.mk,
+# flow/eco_*, signoff/fcvt_eco.toml), are rebuilt and signed off by make
+# signoff at commit c055254.
 
-# Release 1.0 rebuilt byte for byte, so that the sign-off of its release
-# run stands for it. Its routed database is the start of the ECO.
-.PHONY: release-1.0 release-1.0-bad signoff-1.0
+# The own checks on the final netlist and layout of the patched design
+SIGNOFF_CHECKS = gl bist-stuck flow-check-final equiv-rtl
 
-release-1.0: | build
-	$(MAKE) synth
-	$(MAKE) flow-eco
-	sha256sum -c runs/release_1.0.sha256
+DESIGN_CHECK_VARS = GL_DIR=$(ECO_DIR)/gl RTL="$(ECO_RTL)" BIST_STUCK_DIR=$(ECO_DIR)/bist_stuck \
+                    EQUIV_RTL_DIR=$(ECO_DIR)/equiv_rtl EQUIV_RTL_STAGES=$(ECO_DIR)/synth/stages
 
-# the same comparison on the ECO's layout, which must differ
-release-1.0-bad:
-	! sed 's|/base/|/eco/|' runs/release_1.0.sha256 | sha256sum -c --quiet
-	echo "release-1.0-bad: the ECO's layout differs from release 1.0, as it must"
-
-# Release 1.0's own sign-off on the rebuilt database
-signoff-1.0: release-1.0
+signoff: | build
+	$(MAKE) eco-synth
+	$(MAKE) layout
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
-	exit $$status
-
-# The ECO on release 1.0, the ECO configuration's sign-off, and the own
-# checks on the ECO's netlist and the patched RTL
-ECO_SIGNOFF_CHECKS = gl bist-stuck flow-check-final equiv-rtl
-
-ECO_CHECK_VARS = FLOW_VARIANT=eco FINAL_DIR=$(ECO_FINAL) GL_DIR=$(ECO_DIR)/gl RTL="$(ECO_RTL)" \
-                 BIST_STUCK_DIR=$(ECO_DIR)/bist_stuck \
-                 EQUIV_RTL_DIR=$(ECO_DIR)/equiv_rtl EQUIV_RTL_STAGES=$(ECO_DIR)/synth/stages
-
-signoff: release-1.0
-	$(MAKE) eco-synth
-	$(MAKE) eco
-	status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO_SIGNOFF_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(DESIGN_CHECK_VARS) || status=1; \
 	$(MAKE) -k eco-units eco-mode-drain-probe eco-mode-drain-case || status=1; \
 	exit $$status
 
-signoff-checks: gl units bist-stuck flow-check-final equiv-rtl
-
-# Views of the ECO's layout
+# Views of the final layout
 handoff: signoff
-	$(MAKE) flow-handoff FLOW_VARIANT=eco
+	$(MAKE) flow-handoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log build/equiv build/equiv_place build/signoff_ci build/formal

@@ -16,7 +16,9 @@ proc fcvt_switched_regexp {} {
 # cell, or when it drives switched cells alone. Any other cell stays
 # always-on: a cell that mixes switched and always-on inputs is a clamp.
 # Joining repeats until no cell changes, so that chains of such cells
-# follow their ends.
+# follow their ends. A cell with an input on a port's net stays always-on
+# too, so that every port relates to VDD (scan_in[3:0] drive switched
+# scan chains alone).
 proc fcvt_join_switched {candidates group} {
     set joined 0
     set changed 1
@@ -28,13 +30,18 @@ proc fcvt_join_switched {candidates group} {
             set switched_drivers 0
             set loads 0
             set switched_loads 0
+            set on_input_port 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial]} {
                     continue
                 }
                 if {[$iterm isInputSignal]} {
-                    incr drivers [llength [$net getBTerms]]
+                    set port_drivers [llength [$net getBTerms]]
+                    incr drivers $port_drivers
+                    if {$port_drivers > 0} {
+                        set on_input_port 1
+                    }
                     foreach other [$net getITerms] {
                         if {[$other isOutputSignal]} {
                             incr drivers
@@ -55,8 +62,8 @@ proc fcvt_join_switched {candidates group} {
                     }
                 }
             }
-            if {($drivers > 0 && $drivers == $switched_drivers)
-                || ($loads > 0 && $loads == $switched_loads)} {
+            if {!$on_input_port && (($drivers > 0 && $drivers == $switched_drivers)
+                || ($loads > 0 && $loads == $switched_loads))} {
                 $group addInst $inst
                 incr joined
                 set changed 1

@@ -3,7 +3,9 @@
 # ============================================================================
 
 include = ["signoff/fcvt.limits.toml", "flow/power_sources.toml", "signoff/fcvt_block.toml"]
-design  = "design.json"
+
+# release 1.0's RTL and bench with the patches of eco/ (make eco-src)
+design  = "build/eco/src/design.json"
 
 # The power run and its window: the full-rate DRS workload in convert mode.
 # The always-on rail's second run takes the bypass workload with -D
@@ -20,7 +22,8 @@ mode     = "$power_mode"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
 
+# the patched RTL's netlist (make eco-synth) and its layout (make layout)
 [files]
-synth = "build/synth/fcvt.v"
-def   = "build/flow/results/asap7/fcvt/base/6_final.def"
-gds   = "build/flow/results/asap7/fcvt/base/6_final.gds"
+synth = "build/eco/synth/fcvt.v"
+def   = "build/flow/results/asap7/fcvt/v12/6_final.def"
+gds   = "build/flow/results/asap7/fcvt/v12/6_final.gds"
