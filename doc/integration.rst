@@ -723,10 +723,11 @@ specification and plan, section 5).
        WAIT_OFF, with ``pd_req`` low, isolation set, the switched clock
        stopped and ``sw_rst`` held. The switched domain is reset in full
        by the next power-up. The block then starts in convert mode with no
-       link credits granted. APB holds ``apb_pready`` low from the start
-       of the reset until two ``pclk`` edges after its end, and an access
-       in flight completes after the reset. The ``pd_pgood`` synchronizer
-       and the macro contents are kept.
+       link credits granted. ``apb_pready`` can still rise at the first
+       two ``pclk`` edges after the fall of ``rst_n`` and then stays low
+       until the ``clk`` side has left reset. An access whose transfer
+       ends after the fall takes effect after the reset, once. The
+       ``pd_pgood`` synchronizer and the macro contents are kept.
    * - ``prst_n``
      - 4 ``pclk`` cycles
      - Resets the ``pclk`` side of APB only. An access in flight gets no
@@ -1031,8 +1032,10 @@ The project's open items (README, section 4) stand as follows:
   datapaths (fcvt specification and plan, section 12.1). The sign-off
   limits still give 100,000 as the planned figure, which the netlist
   exceeds by 4.6%, within the 1.5 times that the size check allows.
-- The conversion latency is 16 cycles against the plan's 13, within the
-  limit of 17.
+- The bench measures a conversion latency of 16 cycles, within the limit
+  of 17, where data chunks owed to earlier headers hold a message for the
+  next flit. The path itself is 12 cycles (fcvt specification and plan,
+  section 9.1).
 - Three of the five mutants that survived the s5 mutant check are caught
   by no test (``rtl/fcvt_hdrq.v`` line 103, ``rtl/fcvt_mbist.v`` line 140,
   ``rtl/fcvt_bypass.v`` line 536). By reading the RTL no input reaches

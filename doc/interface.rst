@@ -122,7 +122,8 @@ Port                   Dir  Width  Clock   Function
 =====================  ===  =====  ======  =========================================
 
 The scan chains are stitched in the layout. In the RTL ``scan_out`` is
-driven low and ``scan_in`` is unread.
+driven low and ``scan_in`` is unread. While ``test_mode`` is high, only the
+scan pins and the power registers (section 8) are defined.
 
 3 68-byte flits (west, convert mode)
 ====================================
@@ -191,7 +192,8 @@ Table 8 gives the flit header and the two format fields.
 ===================  ===============  ===================================================
 Field                Bits             Values
 ===================  ===============  ===================================================
-sequence number      pos 0 [9:0]      0 to 1023, one more than the last new flit
+sequence number      pos 0 [9:0]      0 to 1023, 0 after ``rst_n``, then one more
+                                      than the last new flit
 protocol             pos 0 [10]       1 for a protocol flit; 0 idle
 reserved             pos 0 [127:11]   zero
 formats of half 0    pos 7 [111:96]   2 bits for each of positions 1 to 7 from bit 96
@@ -237,25 +239,32 @@ than they arrived.
 Both ends count protocol flits modulo 1024, from 0 when convert mode
 starts. The block accepts a protocol flit when its CRC is good, its count
 is the one expected, and the flit buffer has room. It then acknowledges the
-flit on ``rx_ack_valid`` with its count, at most 8 cycles after the flit's
-second beat was on ``rx_data``.
+flit on ``rx_ack_*`` with its count, 4 cycles after the flit's second beat
+was on ``rx_data``.
 
-A flit with a bad CRC (or with two first beats, or a second beat without a
-first) or one that finds the flit buffer full is discarded, and the block
-requests a retry from the expected count on ``rx_retry_*``. It then discards
-every flit until a replay-start flit with a good CRC arrives. The request is
-repeated after RETRY_CFG.TIMEOUT cycles without a replay start, and after
-RETRY_CFG.TRIES requests without one the link is failed (STATUS.LINK_FAILED). TIMEOUT must
-exceed the device's retry round trip, or a single bad flit can fail the
-link:
-every flit is then discarded until CTRL.LINK_CLEAR is written.
+A flit with a bad CRC, a second beat without a first, or a flit that finds
+the flit buffer full is discarded, and the block requests a retry from the
+expected count on ``rx_retry_*``, 4 cycles after the flit's second beat (or
+the stray beat) was on ``rx_data``. Two first beats in a row make a bad flit
+in the same way, with the request 4 cycles after the second of them, and
+the second first beat begins a new flit. The block then discards every
+flit until a replay-start flit with a good CRC arrives. The request is
+repeated every RETRY_CFG.TIMEOUT cycles, exactly, until one arrives, and
+the link is failed (STATUS.LINK_FAILED) TIMEOUT cycles after the TRIES-th
+request. TIMEOUT must exceed the device's retry round trip, or a single bad
+flit can fail the link. A failed link discards every flit until
+CTRL.LINK_CLEAR is written, which returns the link to its normal state with
+the expected count kept. LINK_CLEAR has no effect on a link that has not
+failed.
 
 A replay-start flit with a good CRC sets the incoming count to the count
 that it carries, in every state, unless that count lies ahead of the
 expected count, in which case the flit is ignored. Each replay start that
 is taken also restarts the try count. Protocol flits whose incoming count
 lies behind the expected count (by less than 512) are discarded as
-duplicates, and the incoming count advances past them.
+duplicates, and the incoming count advances past them. Acknowledgements
+and retry requests are independent in both modes, and each port keeps its
+own order.
 
 Link credits are counted per class. When convert mode and the switched
 domain's ON state begin together (a power-up that reaches ON in convert
@@ -273,16 +282,24 @@ back to back, and ``rx_valid`` can fall only between halves. The block
 accepts a flit when
 both halves have a good CRC, its protocol bit is set, its sequence number is
 the one expected (from 0 when bypass mode starts) and the east buffer had
-room at its first beat. It acknowledges it with its sequence number.
+room at its first beat. It acknowledges it with its sequence number, 3
+cycles after the flit's last beat was on ``rx_data``.
 
 A bad half, or no room in the east buffer, makes the block request a retry
 from the expected sequence number and discard flits until that number
 arrives again. A flit with a good CRC whose sequence number lies behind the
 expected one is a duplicate and is discarded without a request. One that
 lies ahead, while no retry is pending, shows a lost flit and is handled as
-a bad flit. The time-out, tries and link failure are as in convert mode,
-and the try count restarts when the expected sequence number arrives. A flit is admitted at its first beat only when the east
-buffer keeps room for all eight beats after every beat already admitted.
+a bad flit, an idle flit (protocol bit 0) included. Any other idle flit is
+dropped. A retry request leaves 3 cycles after the beat that shows the
+fault was on ``rx_data``: the last beat of a bad half, beat 3 of a flit that
+finds no room or shows a lost flit, or a beat that breaks the framing
+rules below. The time-out, tries and link failure are as in convert mode,
+and the try count restarts when the expected sequence number arrives.
+CTRL.LINK_CLEAR returns the link to its normal state with the expected
+sequence number kept, and also ends a pending retry. A flit is admitted at
+its first beat only when the east buffer keeps room for all eight beats
+after every beat already admitted.
 
 A good first half is forwarded before the second half is checked. If the
 second half then fails, the forwarded flit is completed with an empty second
@@ -292,10 +309,12 @@ latency. A message whose header is in the first half and whose data chunks
 are in the second therefore reaches the fabric as its header in the first
 forwarding and its chunks in the replay, with nothing forwarded between the
 two. If the second half of that replay fails again, it is emptied as well,
-and the first half stays recorded as delivered.
+and the first half stays recorded as delivered. A forwarded flit keeps its
+protocol bit.
 
-A device that breaks the framing rules above gets a retry, and the block
-keeps its sequence and its fixed latency for every flit that it forwards:
+A device that breaks the framing rules above loses the broken flit, and the
+block keeps its sequence and its fixed latency for every flit that it
+forwards:
 
 - ``rx_valid`` low inside half 0 makes half 0 bad, whatever its CRC, so
   the flit is discarded and a retry requested as for any bad half;
@@ -306,7 +325,10 @@ keeps its sequence and its fixed latency for every flit that it forwards:
   forwarded ends that flit as if its second half had failed: it is
   completed with an empty second half, its first half is recorded as
   delivered, and a retry is requested. The flit that the new first beat
-  begins is discarded.
+  begins is discarded;
+- a beat with ``rx_sof`` high inside half 1 of a flit whose first half was
+  not forwarded (a duplicate, an idle flit, or a flit met while a retry is
+  pending) begins a new flit that is judged by the rules above.
 
 ``rx_valid`` low inside half 1 is not handled: the output is then not
 defined.
@@ -324,15 +346,24 @@ acknowledges cumulatively on ``tx_ack_*`` and requests a replay from an
 unacknowledged flit on ``tx_replay_*``. A request for a flit that is not
 held is ignored. The block finishes the flit that it is sending, then sends
 the held flits from the one requested to the last one sent, and then goes
-on with new flits. An acknowledgement that frees the next flit of a pending
-or running replay moves the replay to the oldest flit still held, or ends
-it when none is left. No new flit starts while 32 are unacknowledged.
+on with new flits. A request stops new flits from the third cycle after its
+cycle on ``tx_replay_*``. A flit begun before then, which can reach
+``tx_data`` up to three cycles after the request (later after a
+``tx_ready`` stall), is finished and is the last one sent, so the replay
+sends it again. An acknowledgement that frees the next flit of a pending or
+running replay moves the replay to the oldest flit still held, or ends it
+when none is left. An acknowledgement counts in that choice at most three
+cycles after its cycle on ``tx_ack_*``, and a replay flit begun before then
+is sent whole. No new flit starts while 32 are unacknowledged.
 
 Fabric credits are counted per class, one for each message of the class
 (with its data line for classes 1 and 4). The counters of record start at
-CRD_LIMIT after reset and after a write of CTRL.CRD_LOAD, which is taken
-only in convert mode and must be written only with no credit outstanding. They count down
-for every message sent and up for every return on ``crd_*`` (``crd_count``
+CRD_LIMIT after reset. A write of CTRL.CRD_LOAD, taken only in convert
+mode, moves each counter by the change of its CRD_LIMIT since the last
+reset or load, so that the credits in use stay counted. CRD_LOAD is meant
+to be written with no credit outstanding (STATUS.CRD_AT_LIMIT), and a load
+may lower a limit only to at least the credits of its class in use. The
+counters count down for every message sent and up for every return on ``crd_*`` (``crd_count``
 is read only where ``crd_valid`` is high). The block sends no message
 without a credit.
 
@@ -341,10 +372,14 @@ without a credit.
 
 The registers are 32 bits wide at word addresses. An access to an address
 not in Table 9 reads zero, writes nothing and ends with ``apb_pslverr``
-high. Writes to read-only fields are ignored. Every access takes at least
-three ``pclk`` cycles with ``apb_pready`` low, since it is carried out on
-``clk``. While ``rst_n`` is asserted, and until the clk side leaves reset,
-``apb_pready`` stays low.
+high. Writes to read-only fields are ignored. Bits outside the fields read
+0 and ignore writes. Every access takes at least four wait states
+(access-phase cycles with ``apb_pready`` low), since it is carried out on
+``clk``. ``apb_pready`` comes from a register. After ``rst_n`` falls it can
+still rise at the first two ``pclk`` edges (three when ``rst_n`` falls
+within a setup time of an edge), and it then stays low until the clk side
+has left reset. An access whose transfer ends after ``rst_n`` falls takes
+effect after the reset, once (fcvt specification and plan, section 5).
 
 Table 9 lists the registers.
 
@@ -372,7 +407,10 @@ Address  Name              Type  Reset       Fields
 0x03C    CRD_COUNT3        RO    --          class 3
 0x040    CRD_COUNT4        RO    --          class 4
 0x050    CRC_ERRORS        RW    0x0         [15:0] flits (convert) or halves (bypass)
-                                             with a bad CRC, saturating
+                                             with a bad CRC or broken framing, and
+                                             in bypass each first beat inside a
+                                             flit and each beat outside one,
+                                             saturating
 0x054    RETRIES           RW    0x0         [15:0] retry requests sent, saturating
 0x060    BIST_RESULT       RO    0x0         [11:0] failing macros (Table 10)
 0x07C    ID                RO    0x46435654  block identifier
@@ -399,9 +437,15 @@ the switched domain is on. Until then the block stays in its mode. A
 header queue is empty when its head, its tail FIFO and its macro hold no
 word and no macro read is on its way. The data queue is empty when it
 holds no complete or partial line, no claim that is not yet read, no read
-on its way and no chunk in its window.
-After reset the block is in convert mode with the switched domain off and
-no link credits granted, so the device can send no message.
+on its way and no chunk in its window. STATUS.MODE shows the new mode at
+most 2 cycles after the last of these conditions holds.
+
+A mode change may be requested only once every flit of the device has been
+acknowledged and no retry is pending, and the device sends nothing from the
+MODE_REQ write until STATUS.MODE shows the new mode. At a mode change the
+device's link credits restart from the block's grant (sections 6.1 and
+6.2). After reset the block is in convert mode with the switched domain off
+and no link credits granted, so the device can send no message.
 
 A power-up starts when POWER_REQ is 1 and the domain is off. A power-down
 starts when POWER_REQ is 0, the domain is on and the block is in bypass
@@ -437,8 +481,9 @@ Requests                                         Outcome
 ===============================================  ===========================================
 fabric credit return and a pick of that class    both count in that cycle; the pick uses
 in one cycle                                     only credits held before the cycle
-CRD_LOAD and a return or a pick in one cycle     the load wins; that cycle's return and pick
-                                                 are not counted
+CRD_LOAD and a return or a pick in one cycle     both count, and the counter moves by the
+                                                 change of its limit as well; the packer
+                                                 picks nothing in the next cycle
 ``tx_ack`` and ``tx_replay`` in one cycle        the acknowledgement first; a replay of a
                                                  flit it acknowledged is ignored
 a replay request while a replay is being sent    the flit being sent is finished; the replay

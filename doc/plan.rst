@@ -223,7 +223,7 @@ section 12.1 gives the reasons for the growth. The first synthesis of the
 whole design gave 91,592 instances at ``LANES`` = 3 and 95,479 at
 ``LANES`` = 4, the macros included (run record synth_counts). ``LANES`` is
 therefore 3, the smaller value tried and the RTL's default, and the
-throughput of section 10 holds at that value.
+throughput of section 10 holds only at that value.
 
 Each SRAM, clock gate, synchronizer and isolation clamp stands behind a
 wrapper (fcvt unit boundaries, section 2.12). The clamp wrapper uses a kit
@@ -366,10 +366,12 @@ take of this cycle. The previous take selects the row, so the loop holds
 only a multiplexer on the credit side and no count can go below zero
 (DR-07). The local count is a copy of the counter of record (section 8.2).
 While ``sw_rst`` is high the copy loads the record plus that cycle's
-returns, so that after the release it equals the record. It loads in the
-same way while the active mode is bypass, in which the record also counts
-the bypass's messages, and for two cycles from a CRD_LOAD in convert mode,
-so that the copy never stands above the record.
+returns, so that after the release it equals the record. While the
+active mode is bypass, in which the record also counts the bypass's
+messages, and in the cycle of a CRD_LOAD, the copy holds no credit, and in
+the next cycle it loads from the record in the same way. A load can lower
+the record by the change of a limit (section 8.2), which the copy cannot
+see in the load's cycle, so the copy never stands above the record.
 
 2.6 Hand-off to the egress
 --------------------------
@@ -445,11 +447,9 @@ A good first half is forwarded before the second half is checked. If the
 second half fails, the forwarded flit is completed with an empty second
 half that carries a valid CRC, and the first half is recorded as delivered
 (DR-09). When the device replays that flit, its first half is forwarded as
-an empty half. The emptied first half is held until the second half's
-check, so that a replayed flit whose second half fails again is discarded
-whole. A message whose header is in the first half and whose chunks are in
-the second reaches the fabric as stated in fcvt ports, formats and
-registers, section 6.2.
+an empty half. A message whose header is in the first half and whose
+chunks are in the second reaches the fabric as stated in fcvt ports,
+formats and registers, section 6.2.
 
 The bypass unit counts the messages of each forwarded half by class from
 its format fields, for the counters of record. At bypass entry the device
@@ -474,10 +474,10 @@ A flit with a bad CRC or bad framing, or a flit that finds the flit buffer
 full, is discarded, and the block requests a retry from the expected count
 on ``rx_retry_*``. It then discards all flits until a replay-start flit
 with a good CRC arrives. The retry state machine repeats the request after
-RETRY_CFG.TIMEOUT cycles without a replay start and fails the link after
-RETRY_CFG.TRIES requests without one (DR-11). The try count starts again at
-each replay start. A failed link discards all flits until CTRL.LINK_CLEAR
-is written.
+RETRY_CFG.TIMEOUT cycles without a replay start and fails the link TIMEOUT
+cycles after the RETRY_CFG.TRIES-th request (DR-11). The try count starts
+again at each replay start. A failed link discards all flits until
+CTRL.LINK_CLEAR is written.
 
 A re-issued request can be served twice by the device, which would deliver
 the same flits twice (RC-2). Each replay-start flit therefore carries the
@@ -521,7 +521,7 @@ convert mode.
    * - TIMEOUT cycles without a replay start
      - request repeated
      - RETRIES
-   * - TRIES requests without a replay start
+   * - TIMEOUT cycles after the TRIES-th request
      - link failed (STATUS.LINK_FAILED)
      -
 
@@ -536,9 +536,10 @@ the expected number and discard flits until that number arrives again.
 The time-out, the tries and the link failure work as in convert mode, and
 the try count starts again whenever the expected number arrives with a
 good CRC. A fabric replay can therefore refuse several device replays in
-a row without failing the link. Bad halves are counted in CRC_ERRORS. The
-outcome for a device that breaks the framing of a half is given in fcvt
-ports, formats and registers, section 6.2.
+a row without failing the link. CRC_ERRORS counts every half with a bad
+CRC or a gap in ``rx_valid``, every first beat inside a flit and every beat
+outside one. The outcome for a device that breaks the framing of a half is
+given in fcvt ports, formats and registers, section 6.2.
 
 4.3 Overload
 ------------
@@ -599,11 +600,25 @@ its reset the ``pclk`` side waits for the synchronized acknowledgement to
 fall before it issues a new request, so that a reset of either side alone
 leaves no access half done.
 
-An APB access that meets a reset of ``clk`` alone completes after the
-reset and takes effect after it. A copy of ``rst_n`` is synchronized onto
-``pclk`` with asynchronous assertion and holds ``apb_pready`` low from the
-start of the reset until two ``pclk`` edges after its end, by which time
-the ``clk`` side has left reset. An access in flight at a reset of
+An APB access whose transfer ends after ``rst_n`` falls, alone, takes
+effect after the reset, once. A copy of ``rst_n`` is synchronized onto
+``pclk`` with asynchronous assertion, and the ``pclk`` side reads it
+through a two-flop synchronizer. ``apb_pready`` comes from a register, so
+it can still rise at the first two ``pclk`` edges after ``rst_n`` falls
+(three when ``rst_n`` falls within a setup time of an edge), on the
+acknowledgement of an access carried out before the reset. The ``pclk``
+side then carries that access out again once the ``clk`` side has left
+reset, without a transfer on the port, and holds the next access with
+``apb_pready`` low until it is done. A request still waiting when the
+reset shows is withdrawn and made again. The ``clk`` side takes a request
+only after it has seen it low since its reset, and serves a request made
+again without carrying it out a second time, so each access takes effect
+once. A read whose transfer ends after ``rst_n`` falls may return the
+value from before the reset. An access whose transfer ended before
+``rst_n`` fell is complete, and the reset clears what it wrote. Within a
+setup time of the edge that ends a transfer, either outcome can occur.
+From the third ``pclk`` edge after ``rst_n`` falls until the ``clk`` side
+has left reset, ``apb_pready`` stays low. An access in flight at a reset of
 ``pclk`` alone gets no completion. It has been carried out on ``clk`` if
 the ``clk`` side had already seen the request, and the ``clk`` side then
 lowers its acknowledgement without a second access.
@@ -624,7 +639,8 @@ gives each interface in reset.
      - ``tx_valid`` low, ``tx_ready``, ``tx_ack_*``, ``tx_replay_*`` and
        ``crd_*`` ignored
    * - APB (``prst_n``, or ``rst_n`` until the ``clk`` side leaves reset)
-     - ``apb_pready`` low
+     - ``apb_pready`` low, under ``rst_n`` from the third ``pclk`` edge
+       after its fall
    * - power control (``rst_n``)
      - ``pd_req`` low, isolation set
 
@@ -810,9 +826,14 @@ next to the ``crd_*`` port registers (DR-12). They count the returns in
 both modes, the packer's picks in convert mode and the forwarded messages
 by class in bypass mode. The packer runs its one-cycle loop on a local
 copy (section 2.5), which loads from the record while the switched domain
-is in reset, in bypass mode and at a CRD_LOAD. A return and a pick of one
-class in one cycle both count, and the pick uses only the credits held
-before that cycle.
+is in reset and after bypass mode or a CRD_LOAD. A return and a pick of
+one class in one cycle both count, and the pick uses only the credits held
+before that cycle. The counters start at CRD_LIMIT after reset. A
+CRD_LOAD, taken only in convert mode, moves each counter by the change of
+its CRD_LIMIT since the last reset or load, on top of that cycle's picks
+and returns, so the credits in use stay counted. Each class therefore
+keeps the limit in force. A load may lower a limit only to at least the
+credits of its class in use.
 
 9 Latency
 =========
@@ -823,7 +844,8 @@ before that cycle.
 The conversion latency of a message is counted from the cycle in which the
 beat that completes it is on ``rx_data`` (cycle 0) to the cycle in which
 the first beat of its flit is on ``tx_data``, with the timer at zero,
-credits available and ``tx_ready`` high. Table 8 gives the path, 13 cycles
+credits available and ``tx_ready`` high. Table 8 gives the path, 12 cycles
+for a message completed by beat 0 and 11 for one completed by beat 1,
 against the specification's 17. Each unit's share is fixed in fcvt unit
 boundaries, section 3.
 
@@ -843,10 +865,10 @@ boundaries, section 3.
    * - CRC check, two stages
      - crc68
      - 2
-   * - flit buffer, when empty (a register, so that the unpacker starts
-       at a flip-flop)
+   * - flit buffer, when empty (the flit passes on in the cycle of
+       ``ck_valid``, from the check's flit register)
      - flitbuf
-     - 1
+     - 0
    * - slot decode, lane extract, class steering
      - unpack
      - 2
@@ -870,14 +892,18 @@ boundaries, section 3.
      - 1
    * - total
      -
-     - 13
+     - 12
 
-The margin of this path is 4 cycles. The bench measures 16 cycles
-(section 14.3), three more than Table 8, which leaves a margin of one
-cycle. A message that joins a flit already being sent takes the same path
-into a later beat, so the streaming of section 2.6 keeps the figure for
-back-to-back single-message flits, where closing whole flits would have
-passed 100 cycles (DR-01).
+The margin of this path is 5 cycles. A message that joins a flit already
+being sent takes the same path into a later beat, so the streaming of
+section 2.6 keeps the figure for back-to-back single-message flits, where
+closing whole flits would have passed 100 cycles (DR-01).
+
+The bench's ``+test=latency`` measures 16 cycles (section 14.3), a margin
+of one cycle, because its single-message flits also carry the data lines
+of classes 1 and 4. Owed chunks go first (section 2.5), so a message that
+finds the open flit's remaining positions taken by them waits for the next
+flit, which accounts for the four cycles above Table 8.
 
 9.2 Bypass
 ----------
@@ -934,7 +960,9 @@ messages each, and gathers messages of one class from several ingress
 slots, so mixed-class slots cost no egress positions once the queues hold
 a few messages of each class. The throughput figure is one 68-byte flit
 every two cycles for flits with at most 2 x ``LANES`` messages, with
-credits available, ``tx_ready`` high and no retry.
+credits available, ``tx_ready`` high and no retry. ``LANES`` is 3, and the
+figure holds only at that value, for which the head and tail FIFOs and the
+link credits are sized.
 
 The egress sets the ceiling (DR-03). A 256-byte flit takes 8 cycles and
 carries 15 positions besides its header, while the ingress can deliver 16
@@ -1010,6 +1038,16 @@ in all modes.
      - 10.0 ns (100 MHz) in shift
      - all
      - scan shift
+
+Both clocks may run slower than in Table 11, for bring-up or test. The
+APB handshake works at any ratio of the two periods. The reset minimums of
+section 5 hold while the ``pclk`` period is at least three ``clk`` periods
+(5 ns against 2.66 ns at the rated periods), because the minimum of
+``prst_n`` leaves the ``clk`` side one ``pclk`` cycle to see the request
+fall and lower its acknowledgement, which takes three ``clk`` edges. With a
+slower ``clk``, ``prst_n`` must last 4 ``pclk`` cycles plus 3 ``clk``
+cycles. These bounds follow from the RTL, and the bench of record runs at
+the periods of Table 11 only.
 
 The switched clock ``sw_clk`` is ``clk`` behind one clock gate in the
 always-on region next to the switched boundary, enabled by the power
@@ -1720,7 +1758,8 @@ same figures (run record signoff_fcvt, sections 9 and 10).
    * - conversion latency
      - at most 17 cycles
      - ``+test=latency``
-     - 16 cycles (s5 bench)
+     - 16 cycles (s5 bench), from owed data chunks ahead of a message
+       (section 9.1)
    * - bypass latency
      - at most 9 cycles, fixed
      - ``+test=bypass``

@@ -82,7 +82,8 @@ Signal                Dir  Width  Meaning
 ``cv_retry_valid``    out  1
 ``cv_retry_seq``      out  10
 ``cv_link_failed``    out  1
-``cv_crc_error``      out  1      pulse for each flit with a bad CRC or framing
+``cv_crc_error``      out  1      pulse for each flit with a bad CRC or broken
+                                  framing
 ``cv_retry_sent``     out  1      pulse for each retry request
 ====================  ===  =====  ==================================================
 
@@ -90,8 +91,8 @@ Signal                Dir  Width  Meaning
 ---------------------
 
 Four accepted flits in flip-flops. An empty buffer passes a flit on in the
-cycle after ``ck_valid``, from a register, so that the unpacker's first
-stage starts at a flip-flop.
+cycle in which ``ck_valid`` is high, from the CRC check's flit register
+(``ck_flit``), so that the unpacker's first stage starts at a flip-flop.
 
 ====================  ===  =====  ==================================================
 ``ck_valid``          in   1
@@ -111,7 +112,9 @@ Decodes the head flit's slots, extracts up to ``LANES`` messages a cycle
 in order, steers them to the header queues, tracks the data lines owed
 (oldest first, up to 64) and passes data chunks to the data queue, at
 most two a cycle. A flit with at most 2 x LANES messages and four chunks
-takes two cycles. It stalls when a queue reports too little space.
+takes two cycles. LANES is 3 at the top level, and the block's throughput
+figure holds only at that value (fcvt specification and plan, section 10).
+It stalls when a queue reports too little space.
 
 ====================  ===  ===============  ========================================
 ``fb_valid``          in   1
@@ -218,8 +221,8 @@ loop holds a mux and no counter can go below zero.
 ``pk_claim_*``,       out         to the data queue
 ``pk_take``
 ``cr_record``         in   40     counters of record, eight bits a class
-``cr_load``           in   1      load the local copy: high in bypass mode and for
-                                  a CRD_LOAD in convert mode
+``cr_load``           in   1      high in bypass mode and for a CRD_LOAD in
+                                  convert mode
 ``cr_ret_valid``      in   5      fabric returns, in the cycle they reach the record
 ``cr_ret_count``      in   20
 ``cfg_fill_timer``    in   8
@@ -234,9 +237,10 @@ loop holds a mux and no counter can go below zero.
 ====================  ===  =====  ==================================================
 
 While ``sw_rst`` is high the local copy loads ``cr_record`` plus that
-cycle's returns, so that after the release it equals the record. It loads
-in the same way while ``cr_load`` is high and in the cycle after, so that
-it follows the record in bypass mode and after a CRD_LOAD.
+cycle's returns, so that after the release it equals the record. While
+``cr_load`` is high the copy holds no credit, and in the cycle after it
+loads in the same way, so that it follows the record in bypass mode and
+after a CRD_LOAD and never stands above it while a load lowers the record.
 
 2.8 fcvt_credit (AO)
 --------------------
@@ -262,6 +266,11 @@ credit merge.
 ``dev_crd_valid``,    out         to ``fcvt_ingress``
 ``dev_crd_count``
 ====================  ===  =====  ==================================================
+
+The counters of record start at ``cfg_limit`` at reset. A ``crd_load``
+moves each counter by the change of its limit since the last reset or
+load, which the unit keeps per class, on top of that cycle's take and
+return.
 
 2.9 fcvt_bypass (AO)
 --------------------
@@ -323,8 +332,13 @@ acknowledgement between ``pclk`` and ``clk`` carries each access; the
 ``pclk`` side waits for the acknowledgement to fall before it starts the
 next request, so that a reset of either side alone leaves no access half
 done. A copy of ``rst_n``, synchronized onto ``pclk`` by a third
-``fcvt_reset_sync``, holds ``apb_pready`` low while the ``clk`` side is in
-reset.
+``fcvt_reset_sync``, reaches the ``pclk`` side's decisions through an
+``fcvt_sync``. A request waiting when it shows is withdrawn and made
+again, and an access that ended on an acknowledgement from before the
+reset is carried out again without a transfer. The ``clk`` side takes a
+request only after it has seen it low since its reset, and answers a
+request made again without a second access when it has served it since
+that reset (fcvt specification and plan, section 5).
 
 ``fcvt_power`` holds the power sequencer, the isolation register, the
 ``pd_req`` register, the switched clock enable and reset, and the mode
@@ -368,8 +382,9 @@ The project's behavioural models of the four macros are in ``rtl/models``.
 The conversion latency is counted from the cycle in which the beat that
 completes a message is on ``rx_data`` (cycle 0) to the cycle in which the
 first beat of its flit is on ``tx_data``. Table 1 gives each unit's share,
-13 cycles in all against the limit of 17. A unit may not take more than its
-share without a new budget.
+12 cycles in all for a message completed by the first beat and 11 for one
+completed by the second, against the limit of 17. A unit may not take more
+than its share without a new budget.
 
 ================================================  =======  ======
 Step                                              Unit     Cycles
@@ -377,7 +392,7 @@ Step                                              Unit     Cycles
 port register (``in_*`` valid)                    ingress  1
 second beat, when the message ends in the first   crc68    1
 CRC check, two stages (``ck_valid``)              crc68    2
-flit buffer when empty                            flitbuf  1
+flit buffer when empty                            flitbuf  0
 slot decode, lane extract, class steering         unpack   2
 head FIFO register (``hd_count`` seen)            hdrq     1
 close-or-wait and slot pick                       pack     1
