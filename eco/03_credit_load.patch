@@ -64,7 +64,7 @@
  
      // Both arms are worked out in full, so that the reset, which has a large
      // fanout, selects only at the register inputs
-@@ -157,9 +158,15 @@
+@@ -157,22 +158,28 @@
              returned = cr_ret_valid[c] ? {4'd0, cr_ret_count[4*c +: 4]} : 8'd0;
              running  = credit[8*c +: 8] - {4'd0, take_prev[4*c +: 4]} + returned;
              loaded   = cr_record[8*c +: 8] - {4'd0, take_prev[4*c +: 4]} + returned;
@@ -82,3 +82,18 @@
              end
          end
      end
+ 
++    // A load in the last cycle of sw_rst still needs its late cycle
+     always @(posedge sw_clk) begin
+         credit    <= credit_next;
+         credit_ge <= credit_ge_next;
++        load_late <= cr_load;
+         if (sw_rst) begin
+             take_prev <= 20'd0;
+-            load_late <= 1'b0;
+         end else begin
+             take_prev <= take;
+-            load_late <= cr_load;
+         end
+     end
+ 

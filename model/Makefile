@@ -63,7 +63,9 @@ $(eval $(call case,pop-shift,pipeline,POP_OFF_HD_COUNT=false,header queue pop be
 $(eval $(call case,local-in-bypass,pipeline,LOCAL_LOADS_IN_BYPASS=false LOW_LIMIT=2,local credit copy above its limit))
 $(eval $(call case,idle-clamp,pipeline,IDLE_WHILE_ISOLATED=false,mode change held back while its conditions hold))
 $(eval $(call case,bypass-with-queued,pipeline,BYPASS_WAITS_FOR_QUEUES=false,messages left in the conversion path in bypass mode))
-$(eval $(call case,load-while-on,pipeline,LOAD_ONLY_WHEN_OFF=false,local credit copy above its limit))
+$(eval $(call case,load-drops-in-use,pipeline,LOAD_MOVES_BY_CHANGE=false,credit lost or created))
+$(eval $(call case,copy-loads-at-load,pipeline,COPY_ZERO_AT_LOAD=false,local credit copy above the record))
+$(eval $(call case,load-in-reset,pipeline,LATE_LOAD_IN_RESET=false,local credit copy differs from the record))
 
 clean:
 	rm -rf $(BUILD)

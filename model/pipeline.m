@@ -26,7 +26,11 @@ const
   LOCAL_LOADS_IN_BYPASS   : true;
   IDLE_WHILE_ISOLATED     : true;
   BYPASS_WAITS_FOR_QUEUES : true;
-  LOAD_ONLY_WHEN_OFF      : true;
+  LOAD_MOVES_BY_CHANGE    : true;
+  COPY_ZERO_AT_LOAD       : true;
+
+  -- rule the RTL lacks
+  LATE_LOAD_IN_RESET      : true;
 
 type
   class_t    : 0 .. CLASSES - 1;
@@ -56,7 +60,8 @@ var
   fab_out    : array [class_t] of credit_t;
 
   -- switched: fcvt_pack and the queue counts it reads
-  local      : array [class_t] of credit_t;
+  local      : array [class_t] of credit_t;   -- count before take_prev comes off
+  load_late  : boolean;
   table      : array [class_t] of array [take_t] of row_t;
   take_prev  : array [class_t] of take_t;
   rr         : class_t;
@@ -149,13 +154,14 @@ rule "cycle"
   r0 <= fab_out[0] & r1 <= fab_out[1] &
   (event != POWER_UP | power = OFF) &
   (event != POWER_DOWN | (power = ON & mode = BYPASS)) &
-  ((event != LOAD_LIMIT & event != LOAD_LOW_LIMIT) |
-   (fab_out[0] = 0 & fab_out[1] = 0 & crd_reg[0] = 0 & crd_reg[1] = 0 &
-    (!LOAD_ONLY_WHEN_OFF | (mode = CONVERT & power = OFF))))
+  ((event != LOAD_LIMIT & event != LOAD_LOW_LIMIT) | mode = CONVERT)
 ==>
 var
   iso         : boolean;
   running     : boolean;
+  loading     : boolean;
+  cr_load     : boolean;
+  new_limit   : credit_t;
   message     : array [class_t] of 0 .. 1;
   returned    : array [class_t] of credit_t;
   take        : array [class_t] of take_t;
@@ -186,7 +192,7 @@ var
   new_record  : array [class_t] of 0 .. 2 * LIMIT + MAX_TAKE;
   new_local   : array [class_t] of 0 .. 2 * LIMIT + MAX_TAKE;
   new_out     : array [class_t] of 0 .. 2 * LIMIT + MAX_TAKE + 1;
-  old_local   : array [class_t] of credit_t;
+  old_local   : array [class_t] of -MAX_TAKE .. LIMIT;
   pop         : take_t;
 begin
   message[0] := m0;
@@ -195,6 +201,7 @@ begin
   returned[1] := r1;
   iso := power != ON;
   running := packer_defined();
+  loading := event = LOAD_LIMIT | event = LOAD_LOW_LIMIT;
 
   -- stage 1: close-or-wait and slot pick
   take[0] := 0;
@@ -287,8 +294,9 @@ begin
   -- credit use
   for k : class_t do
     if running then
-      assert take[k] <= local[k] "message sent without a credit";
-      if take[k] > 0 & take[k] = local[k] then
+      assert take[k] = 0 | take_prev[k] + take[k] <= local[k]
+        "message sent without a credit";
+      if take[k] > 0 & take_prev[k] + take[k] = local[k] then
         cover "last credit taken" true;
       end;
       if take[k] > 0 & crd_reg[k] > 0 then
@@ -333,18 +341,45 @@ begin
     assert new_record[k] >= counted[k] + bp_pipe[k] "counter of record below zero";
     new_record[k] := new_record[k] - counted[k] - bp_pipe[k];
   end;
-  if event = LOAD_LIMIT | event = LOAD_LOW_LIMIT then
-    if event = LOAD_LOW_LIMIT & limit = LIMIT then
-      cover "lower limit loaded" true;
-    end;
+
+  -- CRD_LOAD, convert mode only
+  if loading then
     if event = LOAD_LIMIT then
-      limit := LIMIT;
+      new_limit := LIMIT;
     else
-      limit := LOW_LIMIT;
+      new_limit := LOW_LIMIT;
     end;
+
+    -- A limit may not be lowered below the credits of its class in use,
+    -- counting the picks and returns of the load's own cycle. Software
+    -- can't time its write against a pick, so such an input is discarded
+    -- here, where the pick is known, rather than in the guard.
     for k : class_t do
-      new_record[k] := limit;
+      assume "limit lowered below the credits in use"
+        fab_out[k] <= new_limit & fab_out[k] + take[k] <= new_limit + returned[k];
     end;
+
+    if new_limit < limit & exists k : class_t do fab_out[k] > 0 end then
+      cover "lower limit loaded with a credit in use" true;
+    end;
+    if exists k : class_t do take[k] > 0 end then
+      cover "load meets a pick" true;
+    end;
+    if exists k : class_t do counted[k] > 0 end then
+      cover "load meets a pick being counted" true;
+    end;
+    if exists k : class_t do crd_reg[k] > 0 end then
+      cover "load meets a return" true;
+    end;
+
+    for k : class_t do
+      if LOAD_MOVES_BY_CHANGE then
+        new_record[k] := new_record[k] + new_limit - limit;
+      else
+        new_record[k] := new_limit;
+      end;
+    end;
+    limit := new_limit;
   end;
   for k : class_t do
     assert new_record[k] <= limit "counter of record above its limit";
@@ -360,15 +395,16 @@ begin
   end;
 
   -- packer registers
-  for k : class_t do
-    old_local[k] := 0;
-    if running then
-      old_local[k] := local[k];
-    end;
-  end;
+  cr_load := loading | (LOCAL_LOADS_IN_BYPASS & mode = BYPASS);
   if power = RESET then
     for k : class_t do
-      new_local[k] := cr_record[k] + crd_reg[k];
+      if cr_load & COPY_ZERO_AT_LOAD then
+        new_local[k] := 0;
+      else
+        new_local[k] := cr_record[k] + crd_reg[k];
+      end;
+      assert mode = BYPASS | new_local[k] <= new_record[k]
+        "local credit copy above the record";
       assert new_local[k] <= limit "local credit copy above its limit";
       local[k] := new_local[k];
       take_prev[k] := 0;
@@ -378,6 +414,7 @@ begin
         end;
       end;
     end;
+    load_late := cr_load & LATE_LOAD_IN_RESET;
     rr := 0;
     open := false;
     undefine beat;
@@ -389,11 +426,21 @@ begin
   elsif running then
     pop := take_prev[0];
     for k : class_t do
-      if LOCAL_LOADS_IN_BYPASS & mode = BYPASS then
-        new_local[k] := cr_record[k] + crd_reg[k];
+      -- copy before this cycle's return, from which the table is built
+      if cr_load & COPY_ZERO_AT_LOAD then
+        old_local[k] := 0;
+        new_local[k] := 0;
+      elsif cr_load | load_late then
+        assert cr_record[k] + crd_reg[k] >= take_prev[k]
+          "local credit copy below zero";
+        old_local[k] := cr_record[k] - take_prev[k];
+        new_local[k] := old_local[k] + crd_reg[k];
       else
-        new_local[k] := local[k] - take[k] + crd_reg[k];
+        old_local[k] := local[k] - take_prev[k];
+        new_local[k] := old_local[k] + crd_reg[k];
       end;
+      assert mode = BYPASS | new_local[k] <= new_record[k]
+        "local credit copy above the record";
       assert new_local[k] <= limit "local credit copy above its limit";
       for p : take_t do
         for s : step_t do
@@ -403,6 +450,7 @@ begin
       local[k] := new_local[k];
       take_prev[k] := take[k];
     end;
+    load_late := cr_load;
     rr := next_rr;
 
     -- stage 3: egress or pending image
@@ -432,6 +480,13 @@ begin
     if mode = CONVERT then
       head := head + m0;
       lines := lines + m1;
+    end;
+
+    -- a class with nothing to pick never reads its table
+    for k : class_t do
+      if available(k) = 0 then
+        undefine table[k];
+      end;
     end;
   end;
 
@@ -493,6 +548,7 @@ begin
     case ISOLATE:
       power := OFF;
       undefine local;
+      undefine load_late;
       undefine table;
       undefine take_prev;
       undefine rr;
@@ -546,10 +602,12 @@ invariant "credit lost or created"
       (packer_defined() ? take_prev[k] : 0)
   end;
 
+-- The copy holds zero in the cycle after a load request, and in the one
+-- after that it loads from the record.
 invariant "local credit copy differs from the record"
-  mode != CONVERT | !packer_defined() |
+  mode != CONVERT | !packer_defined() | load_late |
   forall k : class_t do
-    local[k] + take_prev[k] = cr_record[k]
+    local[k] = cr_record[k]
   end;
 
 invariant "messages left in the conversion path in bypass mode"
