@@ -361,9 +361,13 @@ Fabric credits are counted per class, one for each message of the class
 CRD_LIMIT after reset. A write of CTRL.CRD_LOAD, taken only in convert
 mode, moves each counter by the change of its CRD_LIMIT since the last
 reset or load, so that the credits in use stay counted. CRD_LOAD is meant
-to be written with no credit outstanding (STATUS.CRD_AT_LIMIT), and a load
-may lower a limit only to at least the credits of its class in use. The
-counters count down for every message sent and up for every return on ``crd_*`` (``crd_count``
+to be written with no credit outstanding (STATUS.CRD_AT_LIMIT). A load may
+lower a limit only to at least the credits of its class in use at the
+load, which include the messages picked while the write crosses to
+``clk``. With the switched domain off no message is picked, so a limit is
+lowered there with STATUS.CRD_AT_LIMIT set. A load below the credits in
+use leaves the counter undefined. The counters count down for every
+message sent and up for every return on ``crd_*`` (``crd_count``
 is read only where ``crd_valid`` is high). The block sends no message
 without a credit.
 

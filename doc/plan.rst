@@ -614,9 +614,14 @@ reset shows is withdrawn and made again. The ``clk`` side takes a request
 only after it has seen it low since its reset, and serves a request made
 again without carrying it out a second time, so each access takes effect
 once. A read whose transfer ends after ``rst_n`` falls may return the
-value from before the reset. An access whose transfer ended before
-``rst_n`` fell is complete, and the reset clears what it wrote. Within a
-setup time of the edge that ends a transfer, either outcome can occur.
+value from before the reset. An access is complete when its transfer
+ends, or, when the block carries it out again, when the ``pclk`` side
+takes the acknowledgement of that repeat. A fall of ``rst_n`` before an
+access is complete makes the block carry it out again after that reset,
+and a fall after it clears what it wrote. Within a setup time of the edge
+that ends a transfer or a repeat, either outcome can occur. A fall of
+``prst_n`` before a repeat is complete cancels it, so the access stays
+cleared by the reset of ``clk``.
 From the third ``pclk`` edge after ``rst_n`` falls until the ``clk`` side
 has left reset, ``apb_pready`` stays low. An access in flight at a reset of
 ``pclk`` alone gets no completion. It has been carried out on ``clk`` if
@@ -833,7 +838,9 @@ CRD_LOAD, taken only in convert mode, moves each counter by the change of
 its CRD_LIMIT since the last reset or load, on top of that cycle's picks
 and returns, so the credits in use stay counted. Each class therefore
 keeps the limit in force. A load may lower a limit only to at least the
-credits of its class in use.
+credits of its class in use, messages picked while the write crosses to
+``clk`` included, which software can be sure of only with the switched
+domain off (fcvt ports, formats and registers, section 6.3).
 
 9 Latency
 =========
@@ -1647,11 +1654,11 @@ packer's credit loop cycle by cycle, with its eligibility table, returns
 and CRD_LOAD, together with the mode controller and the power sequencer.
 Both check order, loss, duplication and deadlock.
 
-Table 18a gives the run of ``make -C model`` at commit db37e9c, on four
+Table 18a gives the run of ``make -C model`` at commit b09a5a1, on four
 threads with a time-out of 300 s for each model and case. The whole
-target, builds and cases included, took 2 min 57 s.
+target, builds and cases included, took about 4 minutes.
 
-.. list-table:: Table 18a. Protocol model runs (commit db37e9c)
+.. list-table:: Table 18a. Protocol model runs (commit b09a5a1)
    :header-rows: 1
    :widths: 16 18 18 12 36
 
@@ -1663,17 +1670,17 @@ target, builds and cases included, took 2 min 57 s.
    * - ``link.m``
      - 3,756,188
      - 20,120,439
-     - 77 s
+     - 76 s
      - no error, 10 covers hit
    * - ``pipeline.m``
-     - 142,552
-     - 2,783,636
-     - 64 s
-     - no error, 11 covers hit
+     - 171,856
+     - 6,106,130
+     - 122 s
+     - no error, 14 covers hit
 
-In the same run each of the nine cases, a model with one of its rules
+In the same run each of the eleven cases, a model with one of its rules
 undone or with one fault more, failed with the message expected, each in
-under a second.
+about a second.
 
 The models pass only with five rules that the documents did not state
 when the models were written (fcvt protocol models, sections 5.1 to 5.5).
@@ -1705,12 +1712,13 @@ Table 18b gives where each rule stands now.
      - fcvt ports, formats and registers, section 8, which requires every
        queue empty and 16 cycles without a beat on the link
    * - 5.5
-     - A CRD_LOAD may not leave the local copy above the record.
-     - fcvt ports, formats and registers, section 6.3, which takes
-       CRD_LOAD only in convert mode with no credit outstanding, and
-       section 2.5, where the local copy loads with the record. The
-       model's own rule, a load only with the switched domain off, is
-       narrower.
+     - A CRD_LOAD moves each counter by the change of its limit, and the
+       local copy holds no credit in the load's cycle and loads from the
+       record in the next, also after a load in the last cycle of
+       ``sw_rst``.
+     - fcvt ports, formats and registers, section 6.3 and Table 12,
+       sections 2.5 and 8.2, and fcvt unit boundaries, sections 2.7 and
+       2.8
 
 The link model also showed that a retry time-out shorter than the device's
 retry round trip fails the link on a single error (case 5.7). fcvt ports,
@@ -1729,10 +1737,8 @@ credits, the slot crossbar, the egress's replay and window, fill timer
 values above 1 and the timing of APB accesses. Neither model covers the
 device link in bypass mode, with its framing rules. In ``pipeline.m`` the
 device stops before each write of MODE_REQ, so the 16 quiet cycles before
-a mode change are not exercised, and CRD_LOAD is taken only with the
-switched domain off, so a load in convert mode with the domain on is
-checked by the bench alone (``+test=credits`` loads new limits with the
-domain on).
+a mode change are not exercised, and only the limits 2 and 1 are
+loaded.
 
 14.3 Targets
 ------------
