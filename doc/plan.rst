@@ -620,8 +620,10 @@ takes the acknowledgement of that repeat. A fall of ``rst_n`` before an
 access is complete makes the block carry it out again after that reset,
 and a fall after it clears what it wrote. Within a setup time of the edge
 that ends a transfer or a repeat, either outcome can occur. A fall of
-``prst_n`` before a repeat is complete cancels it, so the access stays
-cleared by the reset of ``clk``.
+``prst_n`` before a repeat is complete ends the repeat as it ends any
+access in flight, so the access takes effect if the ``clk`` side had
+already seen the repeat's request, and stays cleared by the reset of
+``clk`` otherwise.
 From the third ``pclk`` edge after ``rst_n`` falls until the ``clk`` side
 has left reset, ``apb_pready`` stays low. An access in flight at a reset of
 ``pclk`` alone gets no completion. It has been carried out on ``clk`` if

@@ -45,7 +45,7 @@
              access_word  <= apb_paddr[11:2];
              access_write <= apb_pwrite;
              access_wdata <= apb_pwdata[19:0];
-@@ -91,46 +104,61 @@
+@@ -91,46 +104,65 @@
  
      always @(posedge pclk) begin
          if (prst) begin
@@ -89,18 +89,24 @@
 +                // seen it low after its reset
                  P_REQ: begin
 -                    if (ack_pclk && !rst_pclk) begin
+-                        request     <= 1'b0;
+-                        ready       <= 1'b1;
+-                        apb_prdata  <= read_data;
+-                        apb_pslverr <= read_error;
+-                        p_state     <= P_DROP;
 +                    if (rst_seen) begin
 +                        request <= 1'b0;
 +                        p_state <= P_AGAIN;
 +                    end else if (ack_pclk) begin
-                         request     <= 1'b0;
--                        ready       <= 1'b1;
--                        apb_prdata  <= read_data;
--                        apb_pslverr <= read_error;
-+                        finished[0] <= 1'b1;
-+                        redo        <= 1'b0;
-                         p_state     <= P_DROP;
-+                        if (!redo) begin
++                        request <= 1'b0;
++                        redo    <= 1'b0;
++                        p_state <= P_DROP;
++                        // A transfer ends at the edge after ready rises, a
++                        // repeat at this edge, so its window is one shorter
++                        if (redo) begin
++                            finished[1] <= 1'b1;
++                        end else begin
++                            finished[0] <= 1'b1;
 +                            ready       <= 1'b1;
 +                            apb_prdata  <= read_data;
 +                            apb_pslverr <= read_error;
@@ -130,7 +136,7 @@
                      end
                  end
              endcase
-@@ -150,13 +178,35 @@
+@@ -150,13 +182,35 @@
          .q   (request_clk)
      );
  
