@@ -383,7 +383,8 @@ signoff: | build
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(DESIGN_CHECK_VARS) || status=1; \
-	$(MAKE) -k eco-units eco-mode-drain-probe eco-mode-drain-case || status=1; \
+	$(MAKE) -k eco-units eco-bench eco-mend-cases eco-pready-case eco-load-reset-case \
+	    eco-repeat-prst-case eco-mode-drain-probe eco-mode-drain-case || status=1; \
 	exit $$status
 
 # Views of the final layout

@@ -621,14 +621,15 @@ access is complete makes the block carry it out again after that reset,
 and a fall after it clears what it wrote. Within a setup time of the edge
 that ends a transfer or a repeat, either outcome can occur. A fall of
 ``prst_n`` before a repeat is complete ends the repeat as it ends any
-access in flight, so the access takes effect if the ``clk`` side had
-already seen the repeat's request, and stays cleared by the reset of
-``clk`` otherwise.
+access in flight, so the access takes effect if the ``clk`` side took the
+repeat's request before the reset of ``pclk`` dropped it, and stays
+cleared by the reset of ``clk`` otherwise.
 From the third ``pclk`` edge after ``rst_n`` falls until the ``clk`` side
 has left reset, ``apb_pready`` stays low. An access in flight at a reset of
 ``pclk`` alone gets no completion. It has been carried out on ``clk`` if
-the ``clk`` side had already seen the request, and the ``clk`` side then
-lowers its acknowledgement without a second access.
+the ``clk`` side took the request before the reset dropped it, at the first
+``pclk`` edge after ``prst_n`` falls, and the ``clk`` side then lowers its
+acknowledgement without a second access.
 
 No port accepts a transfer while the logic behind it is in reset. Table 5
 gives each interface in reset.

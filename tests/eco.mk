@@ -6,11 +6,12 @@
 # ECO_BENCH, ECO_DESIGN and ECO_NETLIST.
 
 .PHONY: eco-bench eco-units eco-bench-synth eco-bench-synth-case eco-bench-final \
-        eco-mode-drain-case eco-mode-drain-probe eco-mode-drain-probe-case eco-arrival-case
+        eco-mode-drain-case eco-mode-drain-probe eco-mode-drain-probe-case eco-arrival-case \
+        eco-mend-cases eco-pready-case eco-load-reset-case eco-repeat-prst-case
 
 ECO_CHECKS        := $(ECO_DIR)/checks
 ECO_PROBE         := tests/eco_mode_drain_probe.sv
-ECO_FINAL_NETLIST ?= build/flow/results/asap7/fcvt/eco/6_final.v
+ECO_FINAL_NETLIST ?= build/flow/results/asap7/fcvt/v12/6_final.v
 
 # every run of design.json, and the drains run that eco/02 adds
 ECO_RUNS := $(call json,["bench"]["plusargs"]) +test=drains
@@ -41,18 +42,33 @@ eco-bench: $(ECO_DESIGN)
 # Unit testbenches
 # ==========================================================================
 
-# Every unit testbench as it stands, then the packer's testbench adapted
-# by tests/eco_pack_tb.sed to the packer's new input
+# Every unit testbench of release 1.0, three of them adapted to the ECO by
+# a sed script each (the packer's new input, the load rule of the credit
+# counters, the window of apb_pready at a clk reset), then the ECO's own
+# unit testbenches
+ECO_UNITS   := $(wildcard tests/eco/unit/*_tb.sv)
+ECO_ADAPTED := pack credit apb
+
 eco-units: $(ECO_DESIGN)
 	mkdir -p $(ECO_CHECKS)/units
-	sed -f tests/eco_pack_tb.sed tests/unit/fcvt_pack_tb.sv > $(ECO_CHECKS)/units/fcvt_pack_tb.sv
-	! cmp -s tests/unit/fcvt_pack_tb.sv $(ECO_CHECKS)/units/fcvt_pack_tb.sv
-	failed=0; for bench in $(filter-out tests/unit/fcvt_pack_tb.sv,$(UNITS)) $(ECO_CHECKS)/units/fcvt_pack_tb.sv; do \
+	for unit in $(ECO_ADAPTED); do \
+	    sed -f tests/eco_$${unit}_tb.sed tests/unit/fcvt_$${unit}_tb.sv > $(ECO_CHECKS)/units/fcvt_$${unit}_tb.sv || exit 1; \
+	    if cmp -s tests/unit/fcvt_$${unit}_tb.sv $(ECO_CHECKS)/units/fcvt_$${unit}_tb.sv; then \
+	        echo "FAIL tests/eco_$${unit}_tb.sed changed nothing"; exit 1; \
+	    fi; \
+	done
+	grep -q 'load, take and return in one cycle all count' $(ECO_CHECKS)/units/fcvt_credit_tb.sv
+	grep -q 'rst_edge > last_allowed' $(ECO_CHECKS)/units/fcvt_apb_tb.sv
+	! grep -q 'ended during the reset' $(ECO_CHECKS)/units/fcvt_apb_tb.sv
+	test -n "$(ECO_UNITS)"
+	failed=0; for bench in $(filter-out $(ECO_ADAPTED:%=tests/unit/fcvt_%_tb.sv),$(UNITS)) \
+	                       $(ECO_ADAPTED:%=$(ECO_CHECKS)/units/fcvt_%_tb.sv) $(ECO_UNITS); do \
 	    top=$$(basename $${bench%.*}); \
 	    log=$(ECO_CHECKS)/units/$$(echo $${bench%.*} | tr / _).log; \
+	    start=$$(date +%s); \
 	    if $(UNIT_SIM) $$top $(MODELS) $(CELLS) $(ECO_RTL) $$bench > $$log 2>&1 && \
 	       test "$$(tail -n 1 $$log)" = "UNIT PASS"; then \
-	        echo "PASS $$bench"; \
+	        echo "PASS $$bench ($$(( $$(date +%s) - start )) s)"; \
 	    else \
 	        echo "FAIL $$bench ($$log)"; failed=$$((failed + 1)); \
 	    fi; \
@@ -193,3 +209,152 @@ eco-arrival-case: $(ECO_DESIGN)
 	grep -m 1 'while the class arrives, a bypass grant with [1-9][0-9]* messages not delivered' \
 	    $(ECO_ARRIVAL_CASE)/drains.log
 	echo "eco-arrival-case: a change to bypass while the lines arrive loses words"
+
+# ==========================================================================
+# New tests without the mends
+# ==========================================================================
+
+# A copy of the sources patched without eco/03 and eco/04, the bench patch
+# included. Every test that the mends brought must fail on it, run to its
+# end and print the message of the fault it was written for. ECO_MEND_OUT
+# names the patches left out.
+ECO_MEND_OUT   ?= eco/03_credit_load.patch eco/04_apb_reset.patch
+ECO_MEND_CASE  := $(ECO_CHECKS)/mend_case
+ECO_MEND_SRC   := $(ECO_MEND_CASE)/src
+ECO_MEND_RTL   := $(addprefix $(ECO_MEND_SRC)/,$(call json,["files"]))
+ECO_MEND_BENCH := $(addprefix $(ECO_MEND_SRC)/,$(call json,["bench"]["files"]))
+
+eco-mend-cases: $(ECO_DESIGN)
+	rm -rf $(ECO_MEND_CASE)
+	mkdir -p $(ECO_MEND_SRC)
+	test -n "$(filter $(ECO_MEND_OUT),$(ECO_PATCHES))"
+	cp --parents $(ECO_FROM) $(ECO_MEND_SRC)/
+	for patch in $(filter-out $(ECO_MEND_OUT),$(ECO_PATCHES)); do \
+	    echo "eco-mend-cases: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_MEND_SRC) < $$patch || exit 1; \
+	done
+	cmp $(ECO_SRC)/tb/fcvt_tb.sv $(ECO_MEND_SRC)/tb/fcvt_tb.sv
+	cmp $(ECO_SRC)/model/fcvt_model.sv $(ECO_MEND_SRC)/model/fcvt_model.sv
+	status=0; diff -rq $(ECO_SRC)/rtl $(ECO_MEND_SRC)/rtl || status=$$?; test $$status -eq 1
+	sed -f tests/eco_credit_tb.sed tests/unit/fcvt_credit_tb.sv > $(ECO_MEND_CASE)/fcvt_credit_tb.sv
+	status=0; \
+	mend_case() { \
+	    name=$$1; finish=$$2; message=$$3; shift 3; \
+	    log=$(ECO_MEND_CASE)/$$name.log; \
+	    start=$$(date +%s); \
+	    if "$$@" > $$log 2>&1; then \
+	        echo "FAIL $$name: passes without the mends ($$log)"; status=1; return; \
+	    fi; \
+	    if ! grep -q "$$finish" $$log; then \
+	        echo "FAIL $$name: did not run to its end ($$log)"; status=1; return; \
+	    fi; \
+	    if ! grep -m 1 "$$message" $$log; then \
+	        echo "FAIL $$name: failed without the message '$$message' ($$log)"; status=1; return; \
+	    fi; \
+	    echo "PASS $$name: fails without the mends ($$(( $$(date +%s) - start )) s)"; \
+	}; \
+	mend_case credits '^BENCH FAIL: [0-9]* mismatches in run credits' \
+	    'CRD_LOAD with a message at cycle -*[0-9]* of the write, which ended at cycle [0-9]*: register 030 reads 00000021, 00000020 expected' \
+	    $(SIM) $(MODELS) $(CELLS) $(ECO_MEND_RTL) $(ECO_MEND_BENCH) +test=credits +period_ns=0.888; \
+	grep -m 1 'S2M NDR limit raised with 12 in use: class 0 sent [0-9]* messages on a limit of 48' \
+	    $(ECO_MEND_CASE)/credits.log || { echo "FAIL credits: no raised limit overrun"; status=1; }; \
+	grep -m 1 'carries a class 0 message without a fabric credit' \
+	    $(ECO_MEND_CASE)/credits.log || { echo "FAIL credits: no message without a fabric credit"; status=1; }; \
+	mend_case credit_unit '^UNIT FAIL: ' \
+	    'ERROR cycle [0-9]*: load, take and return in one cycle all count' \
+	    $(UNIT_SIM) fcvt_credit_tb $(MODELS) $(CELLS) $(ECO_MEND_RTL) $(ECO_MEND_CASE)/fcvt_credit_tb.sv; \
+	mend_case resets_pair '^BENCH FAIL: [0-9]* mismatches in run resets' \
+	    'second of two writes, rst_n for [0-9]* cycles at offset [0-9]*: write ended [0-9.]* ns after rst_n fell, register 014 reads' \
+	    $(SIM) $(MODELS) $(CELLS) $(ECO_MEND_RTL) $(ECO_MEND_BENCH) +test=resets +period_ns=0.888; \
+	mend_case apb_reset '^UNIT FAIL: ' \
+	    'FILL_TIMER reads 0x[0-9a-f]* after the write that followed the reset, 0x33 expected' \
+	    $(UNIT_SIM) fcvt_apb_reset_tb $(MODELS) $(CELLS) $(ECO_MEND_RTL) tests/eco/unit/fcvt_apb_reset_tb.sv; \
+	mend_case apb_reset_twice '^UNIT FAIL: ' \
+	    'second write: write of 0x33 ended at pclk edge [0-9]* after rst_n fell .* carried out 0 times after the reset' \
+	    $(UNIT_SIM) fcvt_apb_reset_twice_tb $(MODELS) $(CELLS) $(ECO_MEND_RTL) tests/eco/unit/fcvt_apb_reset_twice_tb.sv; \
+	exit $$status
+
+# The window of apb_pready at a clk reset on a copy of the patched RTL whose
+# apb_pready stays high while the pclk side sees the reset: the unit
+# testbench and the resets run must both fail with the window's message,
+# and the unit testbench also with apb_pready high in the pclk reset at
+# start-up. On the patched RTL the unit testbench passes without either.
+ECO_PREADY_CASE := $(ECO_CHECKS)/pready_case
+ECO_PREADY_RTL  := $(addprefix $(ECO_PREADY_CASE)/,$(notdir $(ECO_RTL)))
+ECO_PREADY_MSG  := apb_pready set at pclk edge [0-9]* after rst_n fell, with the clk side in reset
+ECO_PREADY_PRST := apb_pready set with the pclk side in reset
+
+eco-pready-case: $(ECO_DESIGN)
+	rm -rf $(ECO_PREADY_CASE)
+	mkdir -p $(ECO_PREADY_CASE)
+	$(UNIT_SIM) fcvt_apb_reset_tb $(MODELS) $(CELLS) $(ECO_RTL) tests/eco/unit/fcvt_apb_reset_tb.sv \
+	    > $(ECO_PREADY_CASE)/good.log 2>&1
+	test "$$(tail -n 1 $(ECO_PREADY_CASE)/good.log)" = "UNIT PASS"
+	! grep -e '$(ECO_PREADY_MSG)' -e '$(ECO_PREADY_PRST)' $(ECO_PREADY_CASE)/good.log
+	for file in $(ECO_RTL); do sed -f tests/cases/eco_apb_pready_reset.sed $$file > $(ECO_PREADY_CASE)/$$(basename $$file) || exit 1; done
+	grep -q 'assign apb_pready = ready || rst_seen;' $(ECO_PREADY_CASE)/fcvt_apb.v
+	! $(UNIT_SIM) fcvt_apb_reset_tb $(MODELS) $(CELLS) $(ECO_PREADY_RTL) tests/eco/unit/fcvt_apb_reset_tb.sv \
+	    > $(ECO_PREADY_CASE)/unit.log 2>&1
+	grep -q '^UNIT FAIL: ' $(ECO_PREADY_CASE)/unit.log
+	grep -m 1 'ERROR at [0-9.]* ns: $(ECO_PREADY_MSG)' $(ECO_PREADY_CASE)/unit.log
+	grep -m 1 'ERROR at [0-9.]* ns: $(ECO_PREADY_PRST)' $(ECO_PREADY_CASE)/unit.log
+	! $(SIM) $(MODELS) $(CELLS) $(ECO_PREADY_RTL) $(ECO_BENCH) +test=resets +period_ns=0.888 \
+	    > $(ECO_PREADY_CASE)/resets.log 2>&1
+	grep -q '^BENCH FAIL: [0-9]* mismatches in run resets' $(ECO_PREADY_CASE)/resets.log
+	grep -m 1 '^BENCH FAIL cycle [0-9]*: $(ECO_PREADY_MSG)' $(ECO_PREADY_CASE)/resets.log
+	echo "eco-pready-case: both checks of the apb_pready window fail when apb_pready stays high in a clk reset"
+
+# The credits run on two copies of the patched RTL: a packer that clears
+# its late load while sw_rst is high (tests/cases/eco_load_late_reset.sed)
+# must fail where the load meets the last cycle of sw_rst and nowhere
+# else, and a design that takes CRD_LOAD in bypass mode
+# (tests/cases/eco_load_bypass.sed) must fail where the load is written
+# in bypass mode.
+ECO_LOAD_CASE := $(ECO_CHECKS)/load_case
+ECO_LOAD_LATE := $(addprefix $(ECO_LOAD_CASE)/late/,$(notdir $(ECO_RTL)))
+ECO_LOAD_BYP  := $(addprefix $(ECO_LOAD_CASE)/bypass/,$(notdir $(ECO_RTL)))
+
+eco-load-reset-case: $(ECO_DESIGN)
+	rm -rf $(ECO_LOAD_CASE)
+	mkdir -p $(ECO_LOAD_CASE)/late $(ECO_LOAD_CASE)/bypass
+	for file in $(ECO_RTL); do \
+	    sed -f tests/cases/eco_load_late_reset.sed $$file > $(ECO_LOAD_CASE)/late/$$(basename $$file) || exit 1; \
+	    sed -f tests/cases/eco_load_bypass.sed $$file > $(ECO_LOAD_CASE)/bypass/$$(basename $$file) || exit 1; \
+	done
+	test $$(grep -c 'load_late <= ' $(ECO_LOAD_CASE)/late/fcvt_pack.v) -eq 2
+	grep -q "load_late <= 1'b0;" $(ECO_LOAD_CASE)/late/fcvt_pack.v
+	grep -q 'assign crd_load_conv = crd_load;' $(ECO_LOAD_CASE)/bypass/fcvt.v
+	! $(SIM) $(MODELS) $(CELLS) $(ECO_LOAD_LATE) $(ECO_BENCH) +test=credits +period_ns=0.888 \
+	    > $(ECO_LOAD_CASE)/late.log 2>&1
+	grep -q '^BENCH FAIL: [0-9]* mismatches in run credits' $(ECO_LOAD_CASE)/late.log
+	grep -m 1 'CRD_LOAD at cycle 15 of sw_rst in a power-up, CRD_LIMIT0 [0-9]*: class 0 sent 0 messages' \
+	    $(ECO_LOAD_CASE)/late.log
+	if grep '^BENCH FAIL cycle' $(ECO_LOAD_CASE)/late.log | grep -v 'CRD_LOAD at cycle 15 of sw_rst'; then \
+	    echo "eco-load-reset-case: the late load case failed elsewhere"; exit 1; \
+	fi
+	! $(SIM) $(MODELS) $(CELLS) $(ECO_LOAD_BYP) $(ECO_BENCH) +test=credits +period_ns=0.888 \
+	    > $(ECO_LOAD_CASE)/bypass.log 2>&1
+	grep -q '^BENCH FAIL: [0-9]* mismatches in run credits' $(ECO_LOAD_CASE)/bypass.log
+	grep -m 1 'CRD_LOAD in bypass mode, counter of record: register 030 reads 00000014, 00000020 expected' \
+	    $(ECO_LOAD_CASE)/bypass.log
+	echo "eco-load-reset-case: the credits run fails on a late load cleared in sw_rst and on CRD_LOAD taken in bypass mode"
+
+# A pclk reset during a repeat on a copy of the patched RTL whose pclk side
+# keeps the repeat through the reset (tests/cases/eco_apb_repeat_prst.sed):
+# the unit testbench must fail where the repeat is asked for again after
+# the reset. The copy without the mends passes this testbench, since its
+# pclk side also drops a repeat at a reset of pclk.
+ECO_REPEAT_CASE := $(ECO_CHECKS)/repeat_prst_case
+ECO_REPEAT_RTL  := $(addprefix $(ECO_REPEAT_CASE)/,$(notdir $(ECO_RTL)))
+
+eco-repeat-prst-case: $(ECO_DESIGN)
+	rm -rf $(ECO_REPEAT_CASE)
+	mkdir -p $(ECO_REPEAT_CASE)
+	for file in $(ECO_RTL); do sed -f tests/cases/eco_apb_repeat_prst.sed $$file > $(ECO_REPEAT_CASE)/$$(basename $$file) || exit 1; done
+	grep -q 'p_state      <= redo ? P_AGAIN : P_IDLE;' $(ECO_REPEAT_CASE)/fcvt_apb.v
+	! $(UNIT_SIM) fcvt_apb_repeat_prst_tb $(MODELS) $(CELLS) $(ECO_REPEAT_RTL) tests/eco/unit/fcvt_apb_repeat_prst_tb.sv \
+	    > $(ECO_REPEAT_CASE)/unit.log 2>&1
+	grep -q '^UNIT FAIL: ' $(ECO_REPEAT_CASE)/unit.log
+	grep -m 1 "ERROR at [0-9.]* ns: prst_n [0-9.]* ns after rst_n: the write was carried out [0-9.]* ns after prst_n fell, after the reset of pclk had dropped the repeat's request" \
+	    $(ECO_REPEAT_CASE)/unit.log
+	echo "eco-repeat-prst-case: the unit testbench fails when a repeat outlives a reset of pclk"
