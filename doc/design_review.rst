@@ -310,3 +310,110 @@ clone, and each passed with the same figures.
        packer's term that holds those words.
      - ``make eco-mode-drain-case``
      - passes: 5 grants, none with a queued word; 8 packer words lost, listed
+
+Table 3 gives the findings on the mends of CRD_LOAD and of the APB port at
+a reset of ``clk`` (specification, section 16). MR-1 and MR-2 are the
+faults of release 1.1 that the mends remove. MR-3 to MR-5 came from the
+tests of the mends while they were written, and MR-6 to MR-9 from a review
+of the patches that worked cases through the RTL and scratch benches. The
+tests named ran at commit 5ac9299 (``make eco-units eco-bench
+eco-mend-cases eco-pready-case eco-load-reset-case eco-repeat-prst-case``),
+and the protocol models at commit b09a5a1 (section 14.2 of the
+specification).
+
+.. list-table:: Table 3. Review findings of the CRD_LOAD and APB reset mends
+   :header-rows: 1
+   :widths: 7 27 9 30 17 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - MR-1
+     - CRD_LOAD written while one message is picked: once its credit is
+       back CRD_COUNT0 reads 33 against a limit of 32 and
+       STATUS.CRD_AT_LIMIT stays 0.
+     - serious
+     - A load moves each counter by the change of its limit; the packer's
+       copy holds no credit in the load's cycle.
+     - ``+test=credits`` (message at each clk edge of the write), the
+       unit bench of ``fcvt_credit``, ``make eco-mend-cases``
+     - passes; fails without the mends
+   * - MR-2
+     - ``rst_n`` falls 1.0 ns before the edge that ends a write, and the
+       master, seeing ``apb_pready`` through 1.5 ns, starts a second
+       write; the repeat's ready ends that write, which is lost
+       (FILL_TIMER 0x5A, 0x33 expected). ``rst_pclk`` read as data can
+       also clear ``request`` while ``p_state`` stays in P_REQ.
+     - serious
+     - ``rst_pclk`` reaches the decisions through a synchronizer, and
+       ``apb_pready`` is a register; accesses that meet the reset are
+       withdrawn and made again, or repeated without a transfer.
+     - ``fcvt_apb_reset_tb``, ``+test=resets``, ``make
+       eco-mend-cases``
+     - passes; fails without the mends. The hang needs delays between
+       flops and is shown by reading only
+   * - MR-3
+     - With the synchronizer alone, an access carried out before the
+       reset whose request was still high when ``clk`` left reset was
+       carried out again after it.
+     - serious
+     - The ``clk`` side takes a request only after seeing it low since
+       its reset.
+     - ``fcvt_apb_reset_tb``, every offset of two writes
+     - passes
+   * - MR-4
+     - A request withdrawn at the reset after the ``clk`` side had
+       already served it after its reset was carried out twice.
+     - serious
+     - A request made again carries a flag, and the ``clk`` side answers
+       it without a second access when it has served it since its
+       reset.
+     - ``fcvt_apb_reset_tb``, ``fcvt_apb_reset_twice_tb``
+     - passes
+   * - MR-5
+     - A write ending on a ready that was high when ``rst_n`` fell was
+       lost to the reset, against the rule that such an access takes
+       effect after it (the resets run, offsets 28 to 33).
+     - serious
+     - The repeat's window counts from the edge that ends the transfer.
+     - ``+test=resets``, ``fcvt_apb_reset_tb``
+     - passes
+   * - MR-6
+     - CRD_LOAD in the last cycle of ``sw_rst`` left the packer's copy at
+       zero while the record stood at its limit, so the packer sent
+       nothing until the next load (also the protocol model's case
+       ``load-in-reset``).
+     - serious
+     - The copy's late load follows ``cr_load`` in every cycle.
+     - ``+test=credits`` (a load in each cycle of ``sw_rst``), ``make
+       eco-load-reset-case``, ``make model``
+     - passes; the first form of the mend fails
+   * - MR-7
+     - CRD_LIMIT0 lowered from 32 to 2 while eight messages are picked
+       around the load: the counter wraps to 254 and the block sends 119
+       messages.
+     - serious
+     - None in the design. A load may lower a limit only to at least the
+       credits in use, picked messages included, which software is sure
+       of with the switched domain off (interface, section 6.3).
+     - ``+test=credits`` lowers limits only to the credits in use
+     - open: a rule on software, listed in the README
+   * - MR-8
+     - A second fall of ``rst_n`` within a pclk cycle after a repeat was
+       complete made the block carry the write out a third time.
+     - moderate
+     - A repeat's window starts one edge later than a transfer's.
+     - ``fcvt_apb_reset_twice_tb``
+     - passes
+   * - MR-9
+     - ``prst_n`` before a repeat is complete: the write stays in effect
+       when the ``clk`` side had taken the repeat's request, and cleared
+       otherwise.
+     - minor
+     - None in the design: the specification, section 5, gives this
+       outcome, as for any access in flight at ``prst_n``.
+     - ``fcvt_apb_repeat_prst_tb``, ``make eco-repeat-prst-case``
+     - passes

@@ -1885,3 +1885,64 @@ through the clamp is 433.2 ps in release 1.0's netlist and 513.8 ps in the
 patched one. Release 1.0's layout has 103.5 ps of slack on that path at SS
 in the flow's extraction, which leaves room for the added levels.
 
+
+16 CRD_LOAD and APB reset mends (layout v12)
+============================================
+
+The design after release 1.1 mends two faults of the always-on domain, and
+is laid out by a whole run of the flow (variant v12) instead of a second
+ECO. The RTL and bench of release 1.0 stay as they are. The mends are
+patches in ``eco/``, applied after ECO 1.1's, and their tests are the
+bench patch ``eco/05_load_reset_cases.patch`` and the unit benches in
+``tests/eco/unit`` (fcvt design review, Table 3).
+
+16.1 Changes
+------------
+
+Table 21 lists the changes against release 1.1.
+
+.. list-table:: Table 21. Changes after release 1.1
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Change
+     - Release 1.1
+     - Layout v12
+   * - CRD_LOAD (section 8.2, ``eco/03_credit_load.patch``)
+     - the counters of record load CRD_LIMIT, dropping the credits in
+       use and that cycle's take and return; the packer's copy loads the
+       record in the load's cycle
+     - each counter moves by the change of its limit, with the limit in
+       force held per class in ``fcvt_credit``; the copy holds no credit
+       in the load's cycle and loads in the next, also after a load in
+       the last cycle of ``sw_rst``
+   * - APB at a reset of ``clk`` (section 5, ``eco/04_apb_reset.patch``)
+     - the ``pclk`` side reads the reset's copy ``rst_pclk`` as data,
+       ``apb_pready`` is withdrawn when ``rst_n`` falls, and an access
+       whose ready was withdrawn is repeated with a second ready
+     - ``rst_pclk`` reaches the decisions through an ``fcvt_sync``,
+       ``apb_pready`` is a register, a waiting request is withdrawn and
+       made again, and an access ended on an acknowledgement from before
+       the reset is repeated without a transfer; the ``clk`` side takes a
+       request only after seeing it low since its reset, and answers a
+       request made again without a second access when it has served it
+   * - Supply of ``scan_in[3:0]``
+     - a port buffer on ``VDD`` inserted by the ECO stage
+     - the flow keeps every cell with an input on a port's net out of
+       PD_SW (``flow/domains.tcl``), so the port buffers stand on ``VDD``
+   * - Layout
+     - release 1.0's routed database with the ECO's cells
+     - a whole run of the same floorplan, grid, placement, clock tree,
+       routing and repair scripts on the patched netlist
+
+16.2 Build and sign-off
+-----------------------
+
+``make layout`` synthesizes the patched copy (``make eco-synth``) and runs
+the flow to the repaired final layout of variant v12. The sign-off
+configuration ``signoff/fcvt.toml`` names the patched copy, its netlist
+and that layout, with the same limits. ``make signoff`` runs the sign-off
+command, the project's own checks on the final netlist and the patched
+copy's tests (``tests/eco.mk``). Release 1.0 and ECO 1.1 (``tools/eco.mk``,
+``flow/eco_*``, ``signoff/fcvt_eco.toml``) are rebuilt and signed off by
+``make signoff`` at commit c055254.
