@@ -137,31 +137,46 @@
    // ==========================================================================
    // APB
    // ==========================================================================
-@@ -1188,6 +1219,318 @@
+@@ -1188,6 +1219,355 @@
      drain(8000, 1, $sformatf("data class %0d stall", stalled));
    endtask
  
++  // time of the last clk edge
++  realtime t_clk_edge = 0;
++
++  always @(posedge clk) begin
++    t_clk_edge = $realtime;
++  end
++
 +  // CRD_LOAD with every credit back, while one S2M NDR message arrives.
-+  // The write starts at a pclk edge and its setup phase at the next one.
-+  // Offsets are counted in clk edges from that setup edge, the first edge
-+  // after it being 1. The device is told to send between two edges, sends
-+  // its first beat at the next and the block takes it at the one after, so
-+  // the message starts two edges before the target.
++  // The write is issued at the pclk edge after the one that plans it, and
++  // its setup phase starts at the edge after that. Offsets are counted in
++  // clk edges from that setup edge, the first edge after it being 1. The
++  // device is told to send between two edges, sends its first beat at the
++  // next and the block takes it at the one after, so the message starts
++  // two edges before the target.
++  //
++  // The clk edges up to the setup edge are counted from the last clk edge
++  // seen. $realtime is only stored, never cast, because Verilator reads it
++  // in whole nanoseconds inside an integer cast. The plan leads by two
++  // pclk cycles, since with one the earliest offset can need a clk edge
++  // that has already passed.
 +  task automatic load_with_message(input int target, output int beat_offset, output int end_offset);
++    realtime t_plan;
 +    realtime t_setup;
 +    realtime t_beat;
-+    longint  now_ps;
-+    longint  period_ps;
 +    int      edges;
 +    int      waited;
 +    profile(1, 0, 0, 0, 0, 1, 100, 4);
 +    pacing(0, 0, 0, 0);
 +    @(posedge pclk);
-+    now_ps    = longint'($realtime * 1000.0);
-+    period_ps = longint'(period_ns * 1000.0);
-+    edges     = int'((now_ps + 5000 - period_ps / 2) / period_ps - (now_ps - period_ps / 2) / period_ps);
++    t_plan = $realtime;
++    edges  = int'($floor((t_plan + 10.0 - t_clk_edge) / period_ns));
 +    fork
-+      write_ctrl(32'(1) << CTRL_CRD_LOAD);
++      begin
++        @(posedge pclk);
++        write_ctrl(32'(1) << CTRL_CRD_LOAD);
++      end
 +      begin
 +        wait (apb_psel === 1'b1);
 +        @(posedge pclk);
@@ -188,25 +203,36 @@
 +  endtask
 +
 +  // The first beat at each clk edge from before the setup edge of the
-+  // write to past its end. A clk edge at the very time of the pclk edge
-+  // can move the message by one, so a missed edge is tried again.
++  // write to past its end. A clk edge at the very time of a pclk edge can
++  // put the message one edge off its aim, either way. A missed edge is
++  // tried again with the aim moved one edge against the miss, then one
++  // edge the other way, then on the edge itself.
 +  task automatic load_sweep();
 +    int beat_offset;
 +    int end_offset = 0;
 +    int trials     = 0;
++    int repeats    = 0;
++    int moves [4]  = '{0, 1, -1, 0};
 +    bit hit [int];
 +    for (int k = -3; k <= end_offset + 12; k++) begin
-+      for (int tries = 0; tries < 3 && !hit.exists(k); tries++) begin
-+        load_with_message(k, beat_offset, end_offset);
++      int toward = 0;
++      for (int tries = 0; tries < 4 && !hit.exists(k); tries++) begin
++        load_with_message(k + toward * moves[tries], beat_offset, end_offset);
 +        hit[beat_offset] = 1;
 +        trials++;
++        repeats += tries > 0;
++        if (beat_offset != k) begin
++          if (toward == 0) begin
++            toward = beat_offset < k ? 1 : -1;
++          end
++        end
 +      end
 +      if (!hit.exists(k)) begin
 +        bench_fail($sformatf("CRD_LOAD sweep: no message at cycle %0d of the write", k));
 +      end
 +    end
-+    $display("credits: CRD_LOAD in %0d writes, one message at each cycle from -3 to %0d, the writes ending at cycle %0d",
-+             trials, end_offset + 12, end_offset);
++    $display("credits: CRD_LOAD in %0d writes (%0d repeats), a message at each cycle from -3 to %0d, the writes ending at cycle %0d",
++             trials, repeats, end_offset + 12, end_offset);
 +  endtask
 +
 +  // New limits loaded while messages are in use. The fabric holds the
@@ -314,10 +340,16 @@
 +  localparam int PGOOD_TO_RESET = 4;
 +  localparam int ACCESS_TO_LOAD = 3;
 +
-+  realtime t_clk_edge = 0;
++  // The load is placed by the rise of pd_pgood as seen, and the plan is
++  // corrected by the delay from the model's power-good seen at the last
++  // power-up. Verilator moves the read of power.pgood in the clk process
++  // ahead of the call of power.step, so there pd_pgood rises one clk edge
++  // after the cycle that the model records.
++  longint pgood_edge  = -1;
++  int     pgood_delay = 0;
 +
-+  always @(posedge clk) begin
-+    t_clk_edge = $realtime;
++  always @(posedge pd_pgood) begin
++    pgood_edge = cycle;
 +  end
 +
 +  task automatic load_in_power_up(input int target, input int limit, output int landed);
@@ -342,6 +374,7 @@
 +
 +    // pd_req up with pd_pgood held low
 +    power.rise_at = longint'(1) << 60;
++    pgood_edge    = -1;
 +    device.start_convert(0);
 +    set_power(1);
 +    start = cycle;
@@ -369,12 +402,16 @@
 +      lead++;
 +    end
 +    first_edge    = cycle + edges;
-+    power.rise_at = first_edge + ACCESS_TO_LOAD - PGOOD_TO_RESET - target;
++    power.rise_at = first_edge + ACCESS_TO_LOAD - PGOOD_TO_RESET - target - pgood_delay;
 +    repeat (lead) @(posedge pclk);
 +    #0.1;
 +    write_ctrl(32'(1) << CTRL_CRD_LOAD);
 +    wait_status(ST_POWER_ON, 1, 4000, "power-up with CRD_LOAD in sw_rst");
-+    landed = int'(first_edge + ACCESS_TO_LOAD - power.t_rise - PGOOD_TO_RESET);
++    if (pgood_edge < 0) begin
++      bench_fail("power-up with CRD_LOAD in sw_rst: no rise of pd_pgood seen");
++    end
++    landed      = int'(first_edge + ACCESS_TO_LOAD - pgood_edge - PGOOD_TO_RESET);
++    pgood_delay = int'(pgood_edge - power.t_rise);
 +    power.rise_at = -1;
 +    wait_grant(400);
 +
@@ -456,7 +493,7 @@
    task automatic test_credits();
      int classes [3] = '{S2M_NDR, D2H_REQ, D2H_RSP};
      int extras [3]  = '{1, 2, 12};
-@@ -1201,6 +1544,13 @@
+@@ -1201,6 +1581,13 @@
      end
      set_limit_all(32);
  
@@ -470,7 +507,7 @@
      // one data class stalled while the other spends its credits
      data_stall(D2H_DATA);
      data_stall(S2M_DRS);
-@@ -1211,6 +1561,10 @@
+@@ -1211,6 +1598,10 @@
      end
      check_credit_registers("credits");
      check_error_counters("credits");
@@ -481,7 +518,7 @@
    endtask
  
    // ==========================================================================
-@@ -2363,6 +2717,103 @@
+@@ -2363,6 +2754,103 @@
      end
    endtask
  
@@ -585,7 +622,7 @@
    task automatic test_resets();
      logic [31:0] value;
      logic [31:0] prior;
-@@ -2448,6 +2899,11 @@
+@@ -2448,6 +2936,11 @@
        expect_reg(REG_FILL_TIMER, 32'h5A, "write after rst_n in an APB transfer");
      end
  
