@@ -423,15 +423,15 @@ flow-handoff-views:
 	mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	cp $(ROUTED_GDS) $(HANDOFF_DIR)/fcvt.gds
 	cp $(ROUTED_NETLIST) $(HANDOFF_DIR)/fcvt.v
-	cp $(ROUTED_DEF) $(HANDOFF_DIR)/fcvt.def
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/fcvt.spef
 	$(MAKE) --no-print-directory -j 2 -f $(FLOW_ROOT)/tools/flow.mk $(HANDOFF_VIEWS)
 
 $(HANDOFF_DIR)/fcvt.lef:
 	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_LEF=$@ HANDOFF_PINS=$(HANDOFF_DIR)/fcvt.pins \
+	HANDOFF_DEF=$(HANDOFF_DIR)/fcvt.def \
 	    $(HANDOFF_RUN) $(FLOW_ROOT)/flow/handoff_layout.tcl > $(FLOW_LOGS)/handoff_layout.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/handoff_layout.log; rm -f $@; exit 1; }
-	test -s $@ && test -s $(HANDOFF_DIR)/fcvt.pins
+	test -s $@ && test -s $(HANDOFF_DIR)/fcvt.pins && test -s $(HANDOFF_DIR)/fcvt.def
 
 # Power intent of the flat netlist, from the final database
 $(HANDOFF_DIR)/fcvt.upf:
