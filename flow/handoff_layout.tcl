@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_layout.tcl : abstract LEF and pin order of fcvt
+# handoff_layout.tcl : abstract LEF, DEF and pin order of fcvt
 # ==========================================================================
 
 read_db $::env(HANDOFF_ODB)
@@ -44,3 +44,9 @@ foreach port [lsort -integer -index 0 [lsort -real -index 1 [lsort -dictionary -
 }
 close $out
 puts "handoff_layout: [llength $ports] ports in the pin order"
+
+# Supply pins that the layout scripts connected stay regular connections in
+# the database, which the DEF writer lists in NETS, so every supply pin is
+# marked special before the hand-off DEF is written.
+source [file join [file dirname [info script]] special_supplies.tcl]
+write_def $::env(HANDOFF_DEF)
