@@ -42,7 +42,11 @@ eco_fcvt, section 5). Release 1.1 is made from commit c055254: its release
 run r3 rebuilt release 1.0 and the ECO byte for byte from a clean clone,
 ended SIGNOFF PASS under the release bars with the ECO configuration, and
 the project's own checks and the hand-off views' checks passed after it
-(run record eco_fcvt, section 8). Section 14 gives the figures measured
+(run record eco_fcvt, section 8). The design after release 1.1 (section
+16) mends CRD_LOAD and the APB port at a reset of ``clk`` and is laid out
+anew as layout v12; its whole sign-off run s8 of commit b7855f1 ended
+SIGNOFF PASS (run record v12_fcvt, section 6), and no release run was
+made of it. Section 14 gives the figures measured
 in the runs, each with the run that made it. Figures that rest on the macros' typical-only models are marked
 as estimates.
 

@@ -216,6 +216,36 @@ that global routing keeps.
      - 0
      - 43,624 core
      - eco_fcvt.rst, section 8
+   * - layout v12 (make layout, whole flow on the mended design)
+     - 4a687ac
+     - GDS of variant v12, the flow's repair stage
+     - +68.6 (flow extraction, worst corner)
+     - 0
+     - +2.2 (flow, before repair)
+     - 10
+     - 0 (router)
+     - 43,624 core
+     - v12_fcvt.rst, section 4
+   * - whole sign-off s7 (stopped after drc)
+     - f1a14fb
+     - bench, coverage, mutants, gatesim FAIL (bench aim in Verilator); every layout check that ran passed
+     - slack PASS
+     - 0
+     - slack PASS
+     - 10
+     - 0
+     - 43,624 core
+     - v12_fcvt.rst, section 5
+   * - whole sign-off s8 (--record)
+     - b7855f1
+     - GDS, whole sign-off SIGNOFF PASS, own checks, hand-off views
+     - +76.5 (sign-off, worst corner)
+     - 0
+     - +8.1 (sign-off, worst corner)
+     - 10
+     - 0
+     - 43,624 core
+     - v12_fcvt.rst, section 6
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs
@@ -289,8 +319,8 @@ target from the layout named. The README shows the floorplan picture.
    * - floorplan_fcvt.png
      - regions, macros by role, placed cells by supply net, signal pins
        by side and interface
-     - ECO 1.1 (variant eco), ``6_final.def``
-     - ``make picture FINAL_DIR=build/flow/results/asap7/fcvt/eco``
+     - layout v12, ``6_final.def``
+     - ``make picture``
    * - route_fcvt_eco.png
      - cells, macros, pins, fence and signal wires
      - ECO 1.1 (variant eco), ``6_final.def``
@@ -298,11 +328,11 @@ target from the layout named. The README shows the floorplan picture.
        FLOW_ROUTE_PICTURE=runs/route_fcvt_eco.png``
    * - route_fcvt.png
      - cells, macros, pins, fence and signal wires
-     - s5, ``6_final.def``
+     - layout v12, ``6_final.def``
      - ``flow-route-picture``
    * - congestion_fcvt.png
      - global-route demand against the tracks, per gcell
-     - s5, global routes
+     - layout v12, global routes
      - ``flow-congestion``
    * - place_fcvt.png
      - cells, macros, pins and fence after placement
