@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_credit_tb.sed : credit counter unit testbench for the ECO load rule
+# eco_credit_tb.sed : credit counter unit testbench for the ECO 1.1 counters
 # ==========================================================================
 
 # A write of CTRL.CRD_LOAD no longer sets the counters to the limits. It moves
@@ -54,4 +54,20 @@
         crd_load      = 1'b0;\
         @(negedge clk);\
         @(negedge clk);\
-        check(cr_record == cfg_limit && at_limit, "at_limit after a load of the old limits");
+        check(record(0) == 100 && record(1) == 80 && record(2) == 60 && record(3) == 40 && record(4) == 20\
+              && at_limit, "at_limit after a load of the old limits");
+
+# Each counter of record is nine bits with a sign, and a new output gives
+# each counter as CRD_COUNTn reads it. cr_record is connected by name and
+# read at the width of the port, so that the testbench also runs on a copy
+# of the design whose counters are eight bits without a sign.
+s/^    wire  \[39:0\] cr_record;$/    wire  [44:0] cr_record;\
+    wire  [39:0] cr_count;/
+s/^    fcvt_credit dut (\.\*);$/    fcvt_credit dut (.cr_record (cr_record), .*);/
+/^        return int'(cr_record\[8\*c +: 8\]);$/c\
+        if ($bits(dut.cr_record) == 45) begin\
+            return int'($signed(cr_record[9*c +: 9]));\
+        end\
+        return int'(cr_record[8*c +: 8]);
+s/^        check(cr_record == cfg_limit && at_limit, "counters load the limits at reset");$/        check(record(0) == 100 \&\& record(1) == 80 \&\& record(2) == 60 \&\& record(3) == 40 \&\& record(4) == 20\
+              \&\& at_limit, "counters load the limits at reset");/

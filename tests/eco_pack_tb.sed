@@ -13,3 +13,9 @@
 /^        dq_win_count   <= /a\
         queue_occupied[5] <= complete_head[0] != complete_tail[0] || complete_head[1] != complete_tail[1]\
                           || claimed.size() != 0 || window.size() != 0;
+
+# The record and the local copy are nine bits with a sign a class
+s/^    logic \[39:0\]   cr_record = '0;$/    logic [44:0]   cr_record = '0;/
+s/^        for (int c = 0; c < 5; c++) cr_record\[8\*c +: 8\] <= 8'(record\[c\]);$/        for (int c = 0; c < 5; c++) cr_record[9*c +: 9] <= 9'(record[c]);/
+s/^                if (dut\.credit\[8\*c +: 8\] != cr_record\[8\*c +: 8\]) begin$/                if (dut.credit[9*c +: 9] != cr_record[9*c +: 9]) begin/
+s/^                                   c, dut\.credit\[8\*c +: 8\], cr_record\[8\*c +: 8\]));$/                                   c, $signed(dut.credit[9*c +: 9]), $signed(cr_record[9*c +: 9])));/
