@@ -274,6 +274,7 @@ formal-sanity: | build
 ci: | build
 	$(MAKE) eco-src
 	$(MAKE) eco-units
+	$(MAKE) eco-owed-case
 	$(MAKE) bist-stuck $(DESIGN_CHECK_VARS)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
@@ -383,7 +384,7 @@ signoff: | build
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(DESIGN_CHECK_VARS) || status=1; \
-	$(MAKE) -k eco-units eco-bench eco-mend-cases eco-pready-case eco-load-reset-case \
+	$(MAKE) -k eco-units eco-bench eco-mend-cases eco-owed-case eco-pready-case eco-load-reset-case \
 	    eco-repeat-prst-case eco-mode-drain-probe eco-mode-drain-case || status=1; \
 	exit $$status
 

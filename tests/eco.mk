@@ -7,7 +7,7 @@
 
 .PHONY: eco-bench eco-units eco-bench-synth eco-bench-synth-case eco-bench-final \
         eco-mode-drain-case eco-mode-drain-probe eco-mode-drain-probe-case eco-arrival-case \
-        eco-mend-cases eco-pready-case eco-load-reset-case eco-repeat-prst-case
+        eco-mend-cases eco-owed-case eco-pready-case eco-load-reset-case eco-repeat-prst-case
 
 ECO_CHECKS        := $(ECO_DIR)/checks
 ECO_PROBE         := tests/eco_mode_drain_probe.sv
@@ -43,9 +43,9 @@ eco-bench: $(ECO_DESIGN)
 # ==========================================================================
 
 # Every unit testbench of release 1.0, three of them adapted to the ECO by
-# a sed script each (the packer's new input, the load rule of the credit
-# counters, the window of apb_pready at a clk reset), then the ECO's own
-# unit testbenches
+# a sed script each (the packer's new input, the load rule and the signed
+# counters of record, the window of apb_pready at a clk reset), then the
+# ECO's own unit testbenches
 ECO_UNITS   := $(wildcard tests/eco/unit/*_tb.sv)
 ECO_ADAPTED := pack credit apb
 
@@ -58,6 +58,11 @@ eco-units: $(ECO_DESIGN)
 	    fi; \
 	done
 	grep -q 'load, take and return in one cycle all count' $(ECO_CHECKS)/units/fcvt_credit_tb.sv
+	grep -q '^    wire  \[44:0\] cr_record;$$' $(ECO_CHECKS)/units/fcvt_credit_tb.sv
+	grep -q 'return int.(\$$signed(cr_record\[9\*c +: 9\]));' $(ECO_CHECKS)/units/fcvt_credit_tb.sv
+	! grep -q 'cr_record == cfg_limit' $(ECO_CHECKS)/units/fcvt_credit_tb.sv
+	grep -q '^    logic \[44:0\]   cr_record' $(ECO_CHECKS)/units/fcvt_pack_tb.sv
+	! grep -q '8\*c +: 8' $(ECO_CHECKS)/units/fcvt_pack_tb.sv
 	grep -q 'rst_edge > last_allowed' $(ECO_CHECKS)/units/fcvt_apb_tb.sv
 	! grep -q 'ended during the reset' $(ECO_CHECKS)/units/fcvt_apb_tb.sv
 	test -n "$(ECO_UNITS)"
@@ -214,11 +219,12 @@ eco-arrival-case: $(ECO_DESIGN)
 # New tests without the mends
 # ==========================================================================
 
-# A copy of the sources patched without eco/03 and eco/04, the bench patch
-# included. Every test that the mends brought must fail on it, run to its
+# A copy of the sources patched without eco/03 and eco/04, and without
+# eco/06, which is written on top of eco/03, the bench patches included.
+# Every test that eco/03 and eco/04 brought must fail on it, run to its
 # end and print the message of the fault it was written for. ECO_MEND_OUT
 # names the patches left out.
-ECO_MEND_OUT   ?= eco/03_credit_load.patch eco/04_apb_reset.patch
+ECO_MEND_OUT   ?= eco/03_credit_load.patch eco/04_apb_reset.patch eco/06_credit_owed.patch
 ECO_MEND_CASE  := $(ECO_CHECKS)/mend_case
 ECO_MEND_SRC   := $(ECO_MEND_CASE)/src
 ECO_MEND_RTL   := $(addprefix $(ECO_MEND_SRC)/,$(call json,["files"]))
@@ -273,6 +279,93 @@ eco-mend-cases: $(ECO_DESIGN)
 	    'second write: write of 0x33 ended at pclk edge [0-9]* after rst_n fell .* carried out 0 times after the reset' \
 	    $(UNIT_SIM) fcvt_apb_reset_twice_tb $(MODELS) $(CELLS) $(ECO_MEND_RTL) tests/eco/unit/fcvt_apb_reset_twice_tb.sv; \
 	exit $$status
+
+# A copy of the sources patched without eco/06, whose counters of record
+# and packer copy are eight bits without a sign, the bench patches
+# included. The credits run and the two unit testbenches of a limit lowered
+# below the credits in use must fail on it, run to their end and print the
+# message of the fault, and every failure of the credits run must come
+# from its cases of a lowered limit. On the patched design the same three
+# must pass.
+ECO_OWED_OUT   ?= eco/06_credit_owed.patch
+ECO_OWED_CASE  := $(ECO_CHECKS)/owed_case
+ECO_OWED_SRC   := $(ECO_OWED_CASE)/src
+ECO_OWED_RTL   := $(addprefix $(ECO_OWED_SRC)/,$(call json,["files"]))
+ECO_OWED_BENCH := $(addprefix $(ECO_OWED_SRC)/,$(call json,["bench"]["files"]))
+ECO_OWED_SWEEP := credits: CRD_LIMIT0 lowered to 2 in 13 loads, .* [1-9][0-9]* loads ahead of the picks, [1-9][0-9]* during, [1-9][0-9]* after
+ECO_OWED_CASES := -e 'CRD_LIMIT0 lowered to 2' -e 'S2M NDR limit lowered below the 12 in use' \
+                  -e 'carries a class 0 message without a fabric credit'
+
+eco-owed-case: $(ECO_DESIGN)
+	rm -rf $(ECO_OWED_CASE)
+	mkdir -p $(ECO_OWED_SRC)
+	test -n "$(filter $(ECO_OWED_OUT),$(ECO_PATCHES))"
+	cp --parents $(ECO_FROM) $(ECO_OWED_SRC)/
+	for patch in $(filter-out $(ECO_OWED_OUT),$(ECO_PATCHES)); do \
+	    echo "eco-owed-case: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_OWED_SRC) < $$patch || exit 1; \
+	done
+	cmp $(ECO_SRC)/tb/fcvt_tb.sv $(ECO_OWED_SRC)/tb/fcvt_tb.sv
+	cmp $(ECO_SRC)/model/fcvt_model.sv $(ECO_OWED_SRC)/model/fcvt_model.sv
+	grep -q 'output wire \[39:0\]  cr_record,' $(ECO_OWED_SRC)/rtl/fcvt_credit.v
+	grep -q 'output wire \[44:0\]  cr_record,' $(ECO_SRC)/rtl/fcvt_credit.v
+	status=0; \
+	run_case() { \
+	    name=$$1; shift; \
+	    log=$(ECO_OWED_CASE)/$$name.log; \
+	    start=$$(date +%s); \
+	    "$$@" > $$log 2>&1; \
+	    code=$$?; \
+	    echo "$$name: exit $$code ($$(( $$(date +%s) - start )) s)"; \
+	    return $$code; \
+	}; \
+	expect() { \
+	    if ! grep -m 1 -e "$$2" $(ECO_OWED_CASE)/$$1.log; then \
+	        echo "FAIL $$1: no line '$$2' ($(ECO_OWED_CASE)/$$1.log)"; status=1; \
+	    fi; \
+	}; \
+	if run_case credits $(SIM) $(MODELS) $(CELLS) $(ECO_OWED_RTL) $(ECO_OWED_BENCH) +test=credits +period_ns=0.888; then \
+	    echo "FAIL credits: passes without eco/06"; status=1; \
+	fi; \
+	expect credits '^BENCH FAIL: [0-9]* mismatches in run credits'; \
+	expect credits 'CRD_LIMIT0 lowered to 2, [0-9] class 0 messages from cycle -*[0-9]* of the write: class 0 sent [0-9]* messages against a limit of 2 with the returns held, [0-9] expected'; \
+	expect credits 'flit [0-9]* carries a class 0 message without a fabric credit (6 messages, -[0-9]* credits)'; \
+	expect credits 'CRD_COUNT0 with the counter at -[0-9]*: register 030 reads 000000f[0-9a-f], 00000000 expected'; \
+	expect credits 'class 0 sent [0-9]* messages around the load, [0-9] picked before it, [0-9] expected'; \
+	expect credits 'S2M NDR limit lowered below the 12 in use: class 0 sent [0-9]* messages on a limit of 4 with the returns held'; \
+	expect credits '$(ECO_OWED_SWEEP)'; \
+	if grep '^BENCH FAIL cycle' $(ECO_OWED_CASE)/credits.log | grep -v $(ECO_OWED_CASES); then \
+	    echo "FAIL credits: failures outside the cases of a lowered limit"; status=1; \
+	fi; \
+	if run_case credit_unit $(UNIT_SIM) fcvt_credit_owed_tb $(MODELS) $(CELLS) $(ECO_OWED_RTL) \
+	        tests/eco/unit/fcvt_credit_owed_tb.sv; then \
+	    echo "FAIL credit_unit: passes without eco/06"; status=1; \
+	fi; \
+	expect credit_unit '^UNIT FAIL: '; \
+	expect credit_unit 'ERROR cycle [0-9]*: CRD_LIMIT0 lowered to 2 with 7 in use: counter 251 read as 251, -5 read as 0 expected'; \
+	expect credit_unit 'ERROR cycle [0-9]*: bypass grant with CRD_COUNT3 at 0 and its counter at -6: .* 250 credits'; \
+	if run_case pack_unit $(UNIT_SIM) fcvt_pack_owed_tb $(MODELS) $(CELLS) $(ECO_OWED_RTL) \
+	        tests/eco/unit/fcvt_pack_owed_tb.sv; then \
+	    echo "FAIL pack_unit: passes without eco/06"; status=1; \
+	fi; \
+	expect pack_unit '^UNIT FAIL: '; \
+	expect pack_unit 'ERROR cycle [0-9]*: CRD_LIMIT0 lowered to 2 with 6 in use: 12 of 12 picked'; \
+	expect pack_unit 'ERROR cycle [0-9]*: class 0 picked [0-9]* with the record at -[0-9]*'; \
+	expect pack_unit 'ERROR cycle [0-9]*: class 0 copy 2[0-9][0-9] above the record -[0-9]*'; \
+	if ! run_case credits_patched $(SIM) $(MODELS) $(CELLS) $(ECO_RTL) $(ECO_BENCH) +test=credits +period_ns=0.888; then \
+	    echo "FAIL credits_patched: fails on the patched design"; status=1; \
+	fi; \
+	expect credits_patched '^BENCH PASS'; \
+	expect credits_patched '$(ECO_OWED_SWEEP)'; \
+	for unit in credit pack; do \
+	    run_case $${unit}_unit_patched $(UNIT_SIM) fcvt_$${unit}_owed_tb $(MODELS) $(CELLS) $(ECO_RTL) \
+	        tests/eco/unit/fcvt_$${unit}_owed_tb.sv; \
+	    if [ "$$(tail -n 1 $(ECO_OWED_CASE)/$${unit}_unit_patched.log)" != "UNIT PASS" ]; then \
+	        echo "FAIL $${unit}_unit_patched: fails on the patched design"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+	echo "eco-owed-case: the cases of a lowered limit fail without eco/06 and pass with it"
 
 # The window of apb_pready at a clk reset on a copy of the patched RTL whose
 # apb_pready stays high while the pclk side sees the reset: the unit
