@@ -348,7 +348,7 @@ held is ignored. The block finishes the flit that it is sending, then sends
 the held flits from the one requested to the last one sent, and then goes
 on with new flits. A request stops new flits from the third cycle after its
 cycle on ``tx_replay_*``. A flit begun before then, which can reach
-``tx_data`` up to three cycles after the request (later after a
+``tx_data`` up to four cycles after the request (later after a
 ``tx_ready`` stall), is finished and is the last one sent, so the replay
 sends it again. An acknowledgement that frees the next flit of a pending or
 running replay moves the replay to the oldest flit still held, or ends it
@@ -383,7 +383,8 @@ high. Writes to read-only fields are ignored. Bits outside the fields read
 still rise at the first two ``pclk`` edges (three when ``rst_n`` falls
 within a setup time of an edge), and it then stays low until the clk side
 has left reset. An access whose transfer ends after ``rst_n`` falls takes
-effect after the reset, once (fcvt specification and plan, section 5).
+effect after the reset, once (fcvt specification and plan, section 5),
+at the clock periods that section 11.1 of that document allows.
 
 Table 9 lists the registers.
 
@@ -413,7 +414,9 @@ Address  Name              Type  Reset       Fields
 0x050    CRC_ERRORS        RW    0x0         [15:0] flits (convert) or halves (bypass)
                                              with a bad CRC or broken framing, and
                                              in bypass each first beat inside a
-                                             flit and each beat outside one,
+                                             flit and each beat outside one (a
+                                             first half cut short by a first beat
+                                             counts once, as that first beat),
                                              saturating
 0x054    RETRIES           RW    0x0         [15:0] retry requests sent, saturating
 0x060    BIST_RESULT       RO    0x0         [11:0] failing macros (Table 10)

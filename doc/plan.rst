@@ -542,7 +542,8 @@ the try count starts again whenever the expected number arrives with a
 good CRC. A fabric replay can therefore refuse several device replays in
 a row without failing the link. CRC_ERRORS counts every half with a bad
 CRC or a gap in ``rx_valid``, every first beat inside a flit and every beat
-outside one. The outcome for a device that breaks the framing of a half is
+outside one. A first half cut short by a first beat counts once, as that
+first beat. The outcome for a device that breaks the framing of a half is
 given in fcvt ports, formats and registers, section 6.2.
 
 4.3 Overload
@@ -1053,8 +1054,10 @@ in all modes.
      - all
      - scan shift
 
-Both clocks may run slower than in Table 11, for bring-up or test. The
-APB handshake works at any ratio of the two periods. The reset minimums of
+Both clocks may run slower than in Table 11, for bring-up or test. Away
+from a reset of ``clk`` the APB handshake works at any ratio of the two
+periods. An access that meets a reset of ``clk`` completes while the
+``clk`` period is at most four ``pclk`` periods. The reset minimums of
 section 5 hold while the ``pclk`` period is at least three ``clk`` periods
 (5 ns against 2.66 ns at the rated periods), because the minimum of
 ``prst_n`` leaves the ``clk`` side one ``pclk`` cycle to see the request
