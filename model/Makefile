@@ -4,7 +4,7 @@
 
 BUILD    := ../build/model
 THREADS  := 4
-SECONDS  := 300
+SECONDS  := 600
 RUMUR    := rumur
 CC       := cc
 CFLAGS   := -O2 -mcx16
@@ -66,6 +66,8 @@ $(eval $(call case,bypass-with-queued,pipeline,BYPASS_WAITS_FOR_QUEUES=false,mes
 $(eval $(call case,load-drops-in-use,pipeline,LOAD_MOVES_BY_CHANGE=false,credit lost or created))
 $(eval $(call case,copy-loads-at-load,pipeline,COPY_ZERO_AT_LOAD=false,local credit copy above the record))
 $(eval $(call case,load-in-reset,pipeline,LATE_LOAD_IN_RESET=false,local credit copy differs from the record))
+$(eval $(call case,count-wraps,pipeline,COUNT_HAS_SIGN=false,fabric credit overrun))
+$(eval $(call case,least-count,pipeline,LEAST=0,counter of record below its least value))
 
 clean:
 	rm -rf $(BUILD)

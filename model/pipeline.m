@@ -11,30 +11,31 @@ const
   CLASSES     : 2;
   LIMIT       : 2;        -- CRD_LIMIT in the model
   LOW_LIMIT   : 1;        -- a lower limit loaded by CRD_LOAD
+  LEAST       : LOW_LIMIT - LIMIT;   -- LOW_LIMIT loaded with LIMIT in use
   MAX_TAKE    : 3;        -- messages of one class in one cycle
   HEAD        : 3;        -- head entries of the header queue
   LINES       : 2;        -- complete lines of the data queue
   BEATS       : 2;        -- beats of a flit, 8 in the design
   PENDING     : 3;        -- pending image beats, 128 in the design
   FILL_MAX    : 1;
+  WRAP        : 256;      -- an eight-bit count without a sign
 
-  -- documented rules
+  -- rules, each undone by one case
   ROW_BY_PREVIOUS_TAKE    : true;
   POP_OFF_HD_COUNT        : true;
-
-  -- rules the documents lack
   LOCAL_LOADS_IN_BYPASS   : true;
   IDLE_WHILE_ISOLATED     : true;
   BYPASS_WAITS_FOR_QUEUES : true;
   LOAD_MOVES_BY_CHANGE    : true;
   COPY_ZERO_AT_LOAD       : true;
-
-  -- rule the RTL lacks
   LATE_LOAD_IN_RESET      : true;
+  COUNT_HAS_SIGN          : true;
 
 type
   class_t    : 0 .. CLASSES - 1;
   credit_t   : 0 .. LIMIT;
+  count_t    : LEAST .. LIMIT;
+  sum_t      : LEAST - LIMIT - MAX_TAKE - 1 .. 2 * LIMIT + MAX_TAKE + 1;
   take_t     : 0 .. MAX_TAKE;
   step_t     : 1 .. MAX_TAKE;
   power_t    : enum { OFF, RESET, RELEASE, ON, ISOLATE };
@@ -51,7 +52,7 @@ var
   mode_req   : mode_t;
   limit      : credit_t;
   fill_timer : 0 .. FILL_MAX;
-  cr_record  : array [class_t] of credit_t;
+  cr_record  : array [class_t] of count_t;
   crd_reg    : array [class_t] of credit_t;   -- crd_* port register
   bp_pipe    : array [class_t] of 0 .. 1;     -- bypass messages to count
   dev_credit : array [class_t] of credit_t;   -- granted to the device in bypass
@@ -60,7 +61,7 @@ var
   fab_out    : array [class_t] of credit_t;
 
   -- switched: fcvt_pack and the queue counts it reads
-  local      : array [class_t] of credit_t;   -- count before take_prev comes off
+  local      : array [class_t] of count_t;    -- count before take_prev comes off
   load_late  : boolean;
   table      : array [class_t] of array [take_t] of row_t;
   take_prev  : array [class_t] of take_t;
@@ -80,6 +81,29 @@ var
 function packer_defined() : boolean;
 begin
   return power = RELEASE | power = ON | power = ISOLATE;
+end;
+
+-- A count as the packer's table and the credit check read it. Below zero
+-- it reads 0, or without a sign the eight-bit wrap.
+function count_seen(v : sum_t) : 0 .. WRAP + LIMIT;
+begin
+  if v < 0 & !COUNT_HAS_SIGN then
+    return v + WRAP;
+  elsif v < 0 then
+    return 0;
+  else
+    return v;
+  end;
+end;
+
+-- CRD_COUNTn
+function count_read(v : count_t) : credit_t;
+begin
+  if v < 0 then
+    return 0;
+  else
+    return v;
+  end;
 end;
 
 function eligible(c : class_t; n : take_t) : boolean;
@@ -161,7 +185,10 @@ var
   running     : boolean;
   loading     : boolean;
   cr_load     : boolean;
+  in_force    : credit_t;
   new_limit   : credit_t;
+  sent        : 0 .. MAX_TAKE + 1;
+  zero_copy   : boolean;
   message     : array [class_t] of 0 .. 1;
   returned    : array [class_t] of credit_t;
   take        : array [class_t] of take_t;
@@ -189,10 +216,10 @@ var
   queues_empty: boolean;
   ready_seen  : boolean;
   ready_spec  : boolean;
-  new_record  : array [class_t] of 0 .. 2 * LIMIT + MAX_TAKE;
-  new_local   : array [class_t] of 0 .. 2 * LIMIT + MAX_TAKE;
+  new_record  : array [class_t] of sum_t;
+  new_local   : array [class_t] of sum_t;
   new_out     : array [class_t] of 0 .. 2 * LIMIT + MAX_TAKE + 1;
-  old_local   : array [class_t] of -MAX_TAKE .. LIMIT;
+  old_local   : array [class_t] of sum_t;
   pop         : take_t;
 begin
   message[0] := m0;
@@ -202,6 +229,7 @@ begin
   iso := power != ON;
   running := packer_defined();
   loading := event = LOAD_LIMIT | event = LOAD_LOW_LIMIT;
+  in_force := limit;
 
   -- stage 1: close-or-wait and slot pick
   take[0] := 0;
@@ -294,7 +322,7 @@ begin
   -- credit use
   for k : class_t do
     if running then
-      assert take[k] = 0 | take_prev[k] + take[k] <= local[k]
+      assert take[k] = 0 | take_prev[k] + take[k] <= count_seen(local[k])
         "message sent without a credit";
       if take[k] > 0 & take_prev[k] + take[k] = local[k] then
         cover "last credit taken" true;
@@ -337,9 +365,10 @@ begin
     if running & !iso then
       counted[k] := take_prev[k];
     end;
-    new_record[k] := cr_record[k] + crd_reg[k];
-    assert new_record[k] >= counted[k] + bp_pipe[k] "counter of record below zero";
-    new_record[k] := new_record[k] - counted[k] - bp_pipe[k];
+    if cr_record[k] < 0 & crd_reg[k] > 0 then
+      cover "return raises a counter below zero" true;
+    end;
+    new_record[k] := cr_record[k] + crd_reg[k] - counted[k] - bp_pipe[k];
   end;
 
   -- CRD_LOAD, convert mode only
@@ -348,15 +377,6 @@ begin
       new_limit := LIMIT;
     else
       new_limit := LOW_LIMIT;
-    end;
-
-    -- A limit may not be lowered below the credits of its class in use,
-    -- counting the picks and returns of the load's own cycle. Software
-    -- can't time its write against a pick, so such an input is discarded
-    -- here, where the pick is known, rather than in the guard.
-    for k : class_t do
-      assume "limit lowered below the credits in use"
-        fab_out[k] <= new_limit & fab_out[k] + take[k] <= new_limit + returned[k];
     end;
 
     if new_limit < limit & exists k : class_t do fab_out[k] > 0 end then
@@ -371,6 +391,9 @@ begin
     if exists k : class_t do crd_reg[k] > 0 end then
       cover "load meets a return" true;
     end;
+    if exists k : class_t do fab_out[k] - returned[k] + take[k] > new_limit end then
+      cover "limit lowered below the credits in use" true;
+    end;
 
     for k : class_t do
       if LOAD_MOVES_BY_CHANGE then
@@ -383,27 +406,40 @@ begin
   end;
   for k : class_t do
     assert new_record[k] <= limit "counter of record above its limit";
+    assert new_record[k] >= LEAST "counter of record below its least value";
+    if new_record[k] = LEAST then
+      cover "counter of record at its least value" true;
+    end;
   end;
 
   -- fabric
+  -- A message may leave only while the fabric holds fewer than the limit
+  -- in force at the start of the cycle, so a load's own picks are judged
+  -- against the old limit, and after a lowering load the messages already
+  -- out drain below the new limit before the next one leaves.
   for k : class_t do
-    new_out[k] := fab_out[k] - returned[k] + take[k];
+    sent := take[k];
     if mode = BYPASS then
-      new_out[k] := new_out[k] + message[k];
+      sent := sent + message[k];
     end;
-    assert new_out[k] <= limit "fabric credit overrun";
+    new_out[k] := fab_out[k] - returned[k] + sent;
+    assert sent = 0 | new_out[k] <= in_force "fabric credit overrun";
+    if loading & take[k] > 0 & new_out[k] > limit then
+      cover "pick in a load's cycle above the new limit" true;
+    end;
   end;
 
   -- packer registers
   cr_load := loading | (LOCAL_LOADS_IN_BYPASS & mode = BYPASS);
+  zero_copy := cr_load & COPY_ZERO_AT_LOAD;
   if power = RESET then
     for k : class_t do
-      if cr_load & COPY_ZERO_AT_LOAD then
+      if zero_copy then
         new_local[k] := 0;
       else
         new_local[k] := cr_record[k] + crd_reg[k];
       end;
-      assert mode = BYPASS | new_local[k] <= new_record[k]
+      assert mode = BYPASS | new_local[k] <= new_record[k] | zero_copy
         "local credit copy above the record";
       assert new_local[k] <= limit "local credit copy above its limit";
       local[k] := new_local[k];
@@ -427,24 +463,22 @@ begin
     pop := take_prev[0];
     for k : class_t do
       -- copy before this cycle's return, from which the table is built
-      if cr_load & COPY_ZERO_AT_LOAD then
+      if zero_copy then
         old_local[k] := 0;
         new_local[k] := 0;
       elsif cr_load | load_late then
-        assert cr_record[k] + crd_reg[k] >= take_prev[k]
-          "local credit copy below zero";
         old_local[k] := cr_record[k] - take_prev[k];
         new_local[k] := old_local[k] + crd_reg[k];
       else
         old_local[k] := local[k] - take_prev[k];
         new_local[k] := old_local[k] + crd_reg[k];
       end;
-      assert mode = BYPASS | new_local[k] <= new_record[k]
+      assert mode = BYPASS | new_local[k] <= new_record[k] | zero_copy
         "local credit copy above the record";
       assert new_local[k] <= limit "local credit copy above its limit";
       for p : take_t do
         for s : step_t do
-          table[k][p][s] := old_local[k] >= p + s;
+          table[k][p][s] := count_seen(old_local[k]) >= p + s;
         end;
       end;
       local[k] := new_local[k];
@@ -521,7 +555,7 @@ begin
     mode := mode_req;
     if mode = BYPASS then
       for k : class_t do
-        dev_credit[k] := cr_record[k];
+        dev_credit[k] := count_read(cr_record[k]);
       end;
     else
       undefine dev_credit;
