@@ -86,7 +86,7 @@ all passed, as did the gate-level runs on both netlists. A test stays planned un
        eligibility of the next, computed from the old count.
      - serious
      - A registered eligibility table selected by the previous take, and an
-       assertion that no count goes below zero.
+       assertion that no pick takes a count below zero.
      - ``+test=credits``
      - passes in s5, and so does the packer unit bench
    * - DR-08
@@ -317,9 +317,10 @@ faults of release 1.1 that the mends remove. MR-3 to MR-5 came from the
 tests of the mends while they were written, and MR-6 to MR-9 from a review
 of the patches that worked cases through the RTL and scratch benches. The
 tests named ran at commit 5ac9299 (``make eco-units eco-bench
-eco-mend-cases eco-pready-case eco-load-reset-case eco-repeat-prst-case``),
-and the protocol models at commit b09a5a1 (section 14.2 of the
-specification).
+eco-mend-cases eco-pready-case eco-load-reset-case
+eco-repeat-prst-case``), those of MR-7 at commit 71f3e99 (the same
+targets and ``make eco-owed-case``), and the protocol models at commit
+5d19df2 (section 14.2 of the specification).
 
 .. list-table:: Table 3. Review findings of the CRD_LOAD and APB reset mends
    :header-rows: 1
@@ -396,11 +397,15 @@ specification).
        around the load: the counter wraps to 254 and the block sends 119
        messages.
      - serious
-     - None in the design. A load may lower a limit only to at least the
-       credits in use, picked messages included, which software is sure
-       of with the switched domain off (interface, section 6.3).
-     - ``+test=credits`` lowers limits only to the credits in use
-     - open: a rule on software, listed in the README
+     - The owed-credit mend (``eco/06_credit_owed.patch``). Each counter
+       of record and the packer's copy is nine bits with a sign, so the
+       counter stands below zero until returns raise it, and a count at
+       zero or below allows no pick.
+     - ``+test=credits`` (a limit lowered below the credits in use,
+       ``eco/07_credit_owed_cases.patch``), the unit bench
+       ``fcvt_credit_owed_tb``, ``make eco-owed-case``
+     - closed: each test fails without the mend and passes with it
+       (``make eco-owed-case``)
    * - MR-8
      - A second fall of ``rst_n`` within a pclk cycle after a repeat was
        complete made the block carry the write out a third time.

@@ -358,18 +358,19 @@ is sent whole. No new flit starts while 32 are unacknowledged.
 
 Fabric credits are counted per class, one for each message of the class
 (with its data line for classes 1 and 4). The counters of record start at
-CRD_LIMIT after reset. A write of CTRL.CRD_LOAD, taken only in convert
-mode, moves each counter by the change of its CRD_LIMIT since the last
-reset or load, so that the credits in use stay counted. CRD_LOAD is meant
-to be written with no credit outstanding (STATUS.CRD_AT_LIMIT). A load may
-lower a limit only to at least the credits of its class in use at the
-load, which include the messages picked while the write crosses to
-``clk``. With the switched domain off no message is picked, so a limit is
-lowered there with STATUS.CRD_AT_LIMIT set. A load below the credits in
-use leaves the counter undefined. The counters count down for every
-message sent and up for every return on ``crd_*`` (``crd_count``
-is read only where ``crd_valid`` is high). The block sends no message
-without a credit.
+CRD_LIMIT after reset. They count down for every message sent and up for
+every return on ``crd_*`` (``crd_count`` is read only where ``crd_valid``
+is high). The block sends no message without a credit.
+
+A write of CTRL.CRD_LOAD, taken only in convert mode, moves each counter
+by the change of its CRD_LIMIT since the last reset or load, on top of
+that cycle's messages and returns, so that the credits in use stay
+counted. CRD_LIMITn and CTRL.CRD_LOAD may be written at any time in
+convert mode, and a load may lower a limit below the credits of its class
+in use. The counter then stands below zero, at no less than the new limit
+less 255, and returns raise it again. No message of a class is sent while
+its counter is at zero or below. STATUS.CRD_AT_LIMIT is 1 only when every
+counter equals its limit.
 
 7 Registers
 ===========
@@ -406,7 +407,8 @@ Address  Name              Type  Reset       Fields
 0x018    CRD_LIMIT2        RW    0x20        class 2
 0x01C    CRD_LIMIT3        RW    0x20        class 3
 0x020    CRD_LIMIT4        RW    0x20        class 4
-0x030    CRD_COUNT0        RO    --          [7:0] counter of record of class 0
+0x030    CRD_COUNT0        RO    --          [7:0] counter of record of class 0,
+                                             0 while it is below zero
 0x034    CRD_COUNT1        RO    --          class 1
 0x038    CRD_COUNT2        RO    --          class 2
 0x03C    CRD_COUNT3        RO    --          class 3

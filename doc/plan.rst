@@ -367,15 +367,17 @@ counts and the fill state in one cycle. Credit eligibility comes from a
 registered table that gives, for each class and each possible take of the
 previous cycle, whether the local count less that take covers each possible
 take of this cycle. The previous take selects the row, so the loop holds
-only a multiplexer on the credit side and no count can go below zero
-(DR-07). The local count is a copy of the counter of record (section 8.2).
-While ``sw_rst`` is high the copy loads the record plus that cycle's
-returns, so that after the release it equals the record. While the
-active mode is bypass, in which the record also counts the bypass's
-messages, and in the cycle of a CRD_LOAD, the copy holds no credit, and in
-the next cycle it loads from the record in the same way. A load can lower
-the record by the change of a limit (section 8.2), which the copy cannot
-see in the load's cycle, so the copy never stands above the record.
+only a multiplexer on the credit side and no pick can take a count below
+zero (DR-07). The local count is a copy of the counter of record (section
+8.2) and, like it, nine bits with a sign. A count at zero or below allows
+no pick of its class. While ``sw_rst`` is high the copy loads the record
+plus that cycle's returns, so that after the release it equals the
+record. While the active mode is bypass, in which the record also counts
+the bypass's messages, and in the cycle of a CRD_LOAD, the copy holds no
+credit, and in the next cycle it loads from the record in the same way.
+A load can lower the record by the change of a limit (section 8.2), which
+the copy cannot see in the load's cycle, so the copy never allows a pick
+that the record does not.
 
 2.6 Hand-off to the egress
 --------------------------
@@ -845,10 +847,11 @@ before that cycle. The counters start at CRD_LIMIT after reset. A
 CRD_LOAD, taken only in convert mode, moves each counter by the change of
 its CRD_LIMIT since the last reset or load, on top of that cycle's picks
 and returns, so the credits in use stay counted. Each class therefore
-keeps the limit in force. A load may lower a limit only to at least the
-credits of its class in use, messages picked while the write crosses to
-``clk`` included, which software can be sure of only with the switched
-domain off (fcvt ports, formats and registers, section 6.3).
+keeps the limit in force. Each counter is nine bits with a sign, so a load
+may lower a limit below the credits in use at any time in convert mode.
+The counter then stands below zero, at no less than the new limit less
+255, until returns raise it again, and CRD_COUNTn reads 0 while it is
+below zero (fcvt ports, formats and registers, section 6.3 and Table 9).
 
 9 Latency
 =========
@@ -1664,11 +1667,11 @@ packer's credit loop cycle by cycle, with its eligibility table, returns
 and CRD_LOAD, together with the mode controller and the power sequencer.
 Both check order, loss, duplication and deadlock.
 
-Table 18a gives the run of ``make -C model`` at commit b09a5a1, on four
-threads with a time-out of 300 s for each model and case. The whole
-target, builds and cases included, took about 4 minutes.
+Table 18a gives the run of ``make -C model`` on the models of commit
+5d19df2, on four threads with a time-out of 600 s for each model and case.
+The whole target, builds and cases included, took 6 min 5 s.
 
-.. list-table:: Table 18a. Protocol model runs (commit b09a5a1)
+.. list-table:: Table 18a. Protocol model runs (commit 5d19df2)
    :header-rows: 1
    :widths: 16 18 18 12 36
 
@@ -1680,15 +1683,15 @@ target, builds and cases included, took about 4 minutes.
    * - ``link.m``
      - 3,756,188
      - 20,120,439
-     - 76 s
+     - 86 s
      - no error, 10 covers hit
    * - ``pipeline.m``
-     - 171,856
-     - 6,106,130
-     - 122 s
-     - no error, 14 covers hit
+     - 225,534
+     - 9,371,140
+     - 213 s
+     - no error, 18 covers hit
 
-In the same run each of the eleven cases, a model with one of its rules
+In the same run each of the thirteen cases, a model with one of its rules
 undone or with one fault more, failed with the message expected, each in
 about a second.
 
@@ -1725,7 +1728,8 @@ Table 18b gives where each rule stands now.
      - A CRD_LOAD moves each counter by the change of its limit, and the
        local copy holds no credit in the load's cycle and loads from the
        record in the next, also after a load in the last cycle of
-       ``sw_rst``.
+       ``sw_rst``. A counter lowered below the credits in use stands
+       below zero and allows no pick.
      - fcvt ports, formats and registers, section 6.3 and Table 12,
        sections 2.5 and 8.2, and fcvt unit boundaries, sections 2.7 and
        2.8
@@ -1900,7 +1904,8 @@ The design after release 1.1 mends two faults of the always-on domain, and
 is laid out by a whole run of the flow (variant v12) instead of a second
 ECO. The RTL and bench of release 1.0 stay as they are. The mends are
 patches in ``eco/``, applied after ECO 1.1's, and their tests are the
-bench patch ``eco/05_load_reset_cases.patch`` and the unit benches in
+bench patches ``eco/05_load_reset_cases.patch`` and
+``eco/07_credit_owed_cases.patch`` and the unit benches in
 ``tests/eco/unit`` (fcvt design review, Table 3).
 
 16.1 Changes
@@ -1915,14 +1920,17 @@ Table 21 lists the changes against release 1.1.
    * - Change
      - Release 1.1
      - Layout v12
-   * - CRD_LOAD (section 8.2, ``eco/03_credit_load.patch``)
+   * - CRD_LOAD (section 8.2, ``eco/03_credit_load.patch``,
+       ``eco/06_credit_owed.patch``)
      - the counters of record load CRD_LIMIT, dropping the credits in
        use and that cycle's take and return; the packer's copy loads the
-       record in the load's cycle
+       record in the load's cycle; each count is eight bits
      - each counter moves by the change of its limit, with the limit in
        force held per class in ``fcvt_credit``; the copy holds no credit
        in the load's cycle and loads in the next, also after a load in
-       the last cycle of ``sw_rst``
+       the last cycle of ``sw_rst``; each count is nine bits with a sign,
+       so a limit lowered below the credits in use leaves the counter
+       below zero
    * - APB at a reset of ``clk`` (section 5, ``eco/04_apb_reset.patch``)
      - the ``pclk`` side reads the reset's copy ``rst_pclk`` as data,
        ``apb_pready`` is withdrawn when ``rst_n`` falls, and an access

@@ -211,7 +211,8 @@ cannot take a whole flit.
 Credit eligibility is a registered table: for each class and each possible
 take of the previous cycle, whether the local count less that take covers
 each possible take of this cycle. The previous take selects the row, so the
-loop holds a mux and no counter can go below zero.
+loop holds a mux and no pick can take a count below zero. The counts are
+signed, as in the record, and a count at zero or below allows no pick.
 
 ====================  ===  =====  ==================================================
 ``hd_*``              in          from the five header queues (flattened)
@@ -220,7 +221,7 @@ loop holds a mux and no counter can go below zero.
 ``dq_win_*``
 ``pk_claim_*``,       out         to the data queue
 ``pk_take``
-``cr_record``         in   40     counters of record, eight bits a class
+``cr_record``         in   45     counters of record, nine signed bits a class
 ``cr_load``           in   1      high in bypass mode and for a CRD_LOAD in
                                   convert mode
 ``cr_ret_valid``      in   5      fabric returns, in the cycle they reach the record
@@ -240,7 +241,8 @@ While ``sw_rst`` is high the local copy loads ``cr_record`` plus that
 cycle's returns, so that after the release it equals the record. While
 ``cr_load`` is high the copy holds no credit, and in the cycle after it
 loads in the same way, so that it follows the record in bypass mode and
-after a CRD_LOAD and never stands above it while a load lowers the record.
+after a CRD_LOAD and never allows a pick that the record does not while a
+load lowers the record.
 
 2.8 fcvt_credit (AO)
 --------------------
@@ -259,7 +261,9 @@ credit merge.
 ``mode_bypass``       in   1
 ``grant_conv``        in   1      pulse: convert mode starts with the domain on
 ``grant_byp``         in   1      pulse: bypass mode starts
-``cr_record``         out  40
+``cr_record``         out  45     counters of record, to the packer
+``cr_count``          out  40     each counter as CRD_COUNTn reads it, 0 below
+                                  zero, to ``fcvt_apb``
 ``cr_ret_valid``,     out         returns, to the packer
 ``cr_ret_count``
 ``at_limit``          out  1      every counter equals its limit
@@ -270,7 +274,10 @@ credit merge.
 The counters of record start at ``cfg_limit`` at reset. A ``crd_load``
 moves each counter by the change of its limit since the last reset or
 load, which the unit keeps per class, on top of that cycle's take and
-return.
+return. Each counter is nine bits with a sign, so a load that lowers a
+limit below the credits in use leaves it below zero until returns raise
+it. ``at_limit`` compares all nine bits, and the grant at bypass entry
+takes ``cr_count``.
 
 2.9 fcvt_bypass (AO)
 --------------------
