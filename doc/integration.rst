@@ -21,22 +21,21 @@ those of fcvt ports, formats and registers, and the behaviour is that of
 fcvt specification and plan. The block is the design of fcvt
 specification and plan, section 16: release 1.0's RTL with the patches of
 ECO 1.1 and the mends of CRD_LOAD and of the APB port at a reset of
-``clk``, laid out by a whole run of the flow (layout v12) with the
+``clk``, laid out by a whole run of the flow (layout v13) with the
 outline, pins, pin order, floorplan, grid and scripts of release 1.0. Its
-whole sign-off run s8 of commit b7855f1 is called
-s8 below (runs/v12_fcvt.rst, section 6). Its hand-off views passed the
-view check and the LEF check, and the check of the models against flat
-timing passed at the slow corner and failed at the fast and typical
-corners on ``rst_n`` setup, where the model stands about 2 ps from the
-writer's flat timing (README, section 4).
+whole sign-off run s9 of commit 324650d is called s9 below
+(runs/v13_fcvt.rst, section 5). Its hand-off views passed the view check,
+the LEF check and the check of the models against flat timing at all
+three corners (runs/v13_fcvt.rst, section 7).
 
 Release 1.0's layout is that of the whole sign-off run s5 of commit
 5fc2e11, called s5 below (runs/signoff_fcvt.rst, section 5), and release
 1.1 is s5 with one functional ECO (runs/eco_fcvt.rst). Figures named s5,
-E1 or r3 were measured on those layouts. They are kept where layout v12
-was not measured in the same way, and hold for it only as far as they
-follow from the outline, the pins, the grid and the scripts, which v12
-shares; a figure from s8 or from v12's views is named so. Where a
+E1, r3 or s8 (layout v12) were measured on those layouts. They are kept
+where layout v13 was not measured in the same way, and hold for it only
+as far as they follow from the outline, the pins, the grid and the
+scripts, which v13 shares; a figure from s9 or from v13's views is named
+so. Where a
 figure was worked out for these notes from a view, the view is named.
 
 1 Views
@@ -46,7 +45,7 @@ figure was worked out for these notes from a view, the view is named.
 ---------
 
 ``make flow-handoff`` writes the views from the final results of layout
-v12 into ``build/handoff`` with ``flow/handoff_layout.tcl``,
+v13 into ``build/handoff`` with ``flow/handoff_layout.tcl``,
 ``flow/handoff_timing.tcl`` and ``flow/handoff_upf.tcl``, adds the related
 supplies to the timing models with ``flow/handoff_supplies.py``, and checks
 the views with ``flow/check_handoff.py`` (runs/handoff_fcvt.rst, sections
@@ -341,19 +340,19 @@ The switch of ``VDD_SW`` stands outside the block, on request by
 supply of its own, since its clamps are always-on cells. The chip feeds
 ``VDD_SW`` to the five ``VDD_SW`` bumps of Table 7 through its switch.
 Table 8 gives the power of each net in the full-rate DRS workload in
-convert mode at the typical corner, from sign-off's ir analysis of s8 (its
+convert mode at the typical corner, from sign-off's ir analysis of s9 (its
 log for each net), with the currents at 0.70 V worked out from it.
 
 ==========  ========  =========  =====  ============  ======================
 Net         Power     Current    Bumps  Current a     At 1.25 times the
                                         bump (mean)   power, a bump
 ==========  ========  =========  =====  ============  ======================
-``VDD``     41.5 mW   59.3 mA    5      11.9 mA       14.8 mA
+``VDD``     40.7 mW   58.1 mA    5      11.6 mA       14.5 mA
 ``VDD_SW``  135 mW    193 mA     5      38.6 mA       48.2 mA
 ``VSS``     176 mW    251 mA     11     22.9 mA       28.6 mA
 ==========  ========  =========  =====  ============  ======================
 
-The block draws 176.5 mW in that workload (s8 power), and drew 176.2 mW
+The block draws 176.1 mW in that workload (s9 power), and drew 176.2 mW
 in s5, of which the macros took 106.5 mW, and 165.4 mW in the full-rate
 bypass workload on that layout (s5 power, runs/signoff_fcvt.rst, section
 5). The macros' power is what their
@@ -371,19 +370,19 @@ power (``signoff/fcvt.limits.toml``), 16.8 mV at 0.70 V. Sign-off's ir
 check takes the supplies as ideal at the bump source points. The drop of
 the chip's bumps, package, grid and switch adds to the block's, so only
 the rest of the limit is left for them. Table 9 gives the block's drop in
-s8 (runs/v12_fcvt.rst, section 6), with the bypass workload's from s5, and
+s9 (runs/v13_fcvt.rst, section 5), with the bypass workload's from s5, and
 the share of the limit that it uses, worked out from those figures.
 
 ==========  ==============  ==============  =============  ===================
 Net         Drop, DRS       Drop, bypass    Share of the   Left for the chip
             workload        workload        2.4% limit     (DRS workload)
 ==========  ==============  ==============  =============  ===================
-``VDD``     1.34%, 9.4 mV   1.30% (s5)      56%            1.06 points, 7.4 mV
-``VDD_SW``  2.21%, 15.5 mV  2.17% (s5)      92%            0.19 points, 1.3 mV
-``VSS``     2.31%, 16.2 mV  2.27% (s5)      96%            0.09 points, 0.6 mV
+``VDD``     1.24%, 8.7 mV   1.30% (s5)      52%            1.16 points, 8.1 mV
+``VDD_SW``  2.23%, 15.6 mV  2.17% (s5)      93%            0.17 points, 1.2 mV
+``VSS``     2.33%, 16.3 mV  2.27% (s5)      97%            0.07 points, 0.5 mV
 ==========  ==============  ==============  =============  ===================
 
-The worst ``VDD_SW`` node is the macro of ``u_hdrq3`` (99.3, 134.1 um) and
+In s8 the worst ``VDD_SW`` node was the macro of ``u_hdrq3`` (99.3, 134.1 um) and
 the worst ``VSS`` node the macro of ``u_hdrq2`` (67.4, 134.1 um), in the
 queue row at the north edge, and the worst ``VDD`` node a clock buffer in
 the east column (258.9, 143.4 um). With the whole limit held end to end,
@@ -775,12 +774,12 @@ every timed port, shift                both    3.0 ns
 =====================================  ======  ===========  ============
 
 ``tx_ready`` drives the enables of the output register and its skid
-buffer, about 770 loads behind a buffer tree. In s8 every mode met setup
-with +76.5 ps and hold with +8.1 ps, the worst of the corners (s8 slack;
+buffer, about 770 loads behind a buffer tree. In s9 every mode met setup
+with +38.9 ps and hold with +8.4 ps, the worst of the corners (s9 slack;
 s5: +42.2 ps at SS, +6.8 ps at FF). In s5 the worst hold path started
 at ``apb_paddr[2]``, so the APB inputs may not change before the block's
 ``pclk`` arrival, and the output with the least setup slack was
-``tx_data[253]``, with +196.3 ps at SS; the paths of s8 were not read out
+``tx_data[253]``, with +196.3 ps at SS; the paths of s9 were not read out
 for these notes.
 
 6.2 Model figures

@@ -44,8 +44,8 @@ ended SIGNOFF PASS under the release bars with the ECO configuration, and
 the project's own checks and the hand-off views' checks passed after it
 (run record eco_fcvt, section 8). The design after release 1.1 (section
 16) mends CRD_LOAD and the APB port at a reset of ``clk`` and is laid out
-anew as layout v12; its whole sign-off run s8 of commit b7855f1 ended
-SIGNOFF PASS (run record v12_fcvt, section 6), and no release run was
+anew as layout v13; its whole sign-off run s9 of commit 324650d ended
+SIGNOFF PASS (run record v13_fcvt, section 5), and no release run was
 made of it. Section 14 gives the figures measured
 in the runs, each with the run that made it. Figures that rest on the macros' typical-only models are marked
 as estimates.
@@ -1897,12 +1897,12 @@ patched one. Release 1.0's layout has 103.5 ps of slack on that path at SS
 in the flow's extraction, which leaves room for the added levels.
 
 
-16 CRD_LOAD and APB reset mends (layout v12)
+16 CRD_LOAD and APB reset mends (layout v13)
 ============================================
 
-The design after release 1.1 mends two faults of the always-on domain, and
-is laid out by a whole run of the flow (variant v12) instead of a second
-ECO. The RTL and bench of release 1.0 stay as they are. The mends are
+The design after release 1.1 mends three faults of the always-on domain,
+and is laid out by a whole run of the flow (variant v13) instead of a
+second ECO. The RTL and bench of release 1.0 stay as they are. The mends are
 patches in ``eco/``, applied after ECO 1.1's, and their tests are the
 bench patches ``eco/05_load_reset_cases.patch`` and
 ``eco/07_credit_owed_cases.patch`` and the unit benches in
@@ -1919,7 +1919,7 @@ Table 21 lists the changes against release 1.1.
 
    * - Change
      - Release 1.1
-     - Layout v12
+     - Layout v13
    * - CRD_LOAD (section 8.2, ``eco/03_credit_load.patch``,
        ``eco/06_credit_owed.patch``)
      - the counters of record load CRD_LIMIT, dropping the credits in
@@ -1954,7 +1954,7 @@ Table 21 lists the changes against release 1.1.
 -----------------------
 
 ``make layout`` synthesizes the patched copy (``make eco-synth``) and runs
-the flow to the repaired final layout of variant v12. The sign-off
+the flow to the repaired final layout of variant v13. The sign-off
 configuration ``signoff/fcvt.toml`` names the patched copy, its netlist
 and that layout, with the same limits. ``make signoff`` runs the sign-off
 command, the project's own checks on the final netlist and the patched

@@ -246,6 +246,26 @@ that global routing keeps.
      - 0
      - 43,624 core
      - v12_fcvt.rst, section 6
+   * - layout v13 (make layout, whole flow with the owed-credit mend)
+     - 324650d
+     - GDS of variant v13, the flow's repair stage (nothing to change)
+     - +30.2 (flow extraction, worst corner)
+     - 0
+     - +5.1 (flow extraction)
+     - 31
+     - 0 (router)
+     - 43,624 core
+     - v13_fcvt.rst, section 4
+   * - whole sign-off s9 (--record)
+     - 324650d
+     - GDS, whole sign-off SIGNOFF PASS, own checks (gl-iso FAIL), hand-off views
+     - +38.9 (sign-off, worst corner)
+     - 0
+     - +8.4 (sign-off, worst corner)
+     - 31
+     - 0
+     - 43,624 core
+     - v13_fcvt.rst, section 5
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs
@@ -319,7 +339,7 @@ target from the layout named. The README shows the floorplan picture.
    * - floorplan_fcvt.png
      - regions, macros by role, placed cells by supply net, signal pins
        by side and interface
-     - layout v12, ``6_final.def``
+     - layout v13, ``6_final.def``
      - ``make picture``
    * - route_fcvt_eco.png
      - cells, macros, pins, fence and signal wires
@@ -328,11 +348,11 @@ target from the layout named. The README shows the floorplan picture.
        FLOW_ROUTE_PICTURE=runs/route_fcvt_eco.png``
    * - route_fcvt.png
      - cells, macros, pins, fence and signal wires
-     - layout v12, ``6_final.def``
+     - layout v13, ``6_final.def``
      - ``flow-route-picture``
    * - congestion_fcvt.png
      - global-route demand against the tracks, per gcell
-     - layout v12, global routes
+     - layout v13, global routes
      - ``flow-congestion``
    * - place_fcvt.png
      - cells, macros, pins and fence after placement
