@@ -396,3 +396,6 @@ section 8).
 
 The CI run of commit 2b56636 (the records of release 1.1) passed on a
 clean clone with an empty HOME in 19 min 11 s.
+
+The CI run of commit 2592ef0 (the records of layout v13 and s9) passed on
+a clean clone with an empty HOME in 26 min 51 s.

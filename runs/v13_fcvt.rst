@@ -246,6 +246,9 @@ flat timing, none optimistic against the sign-off's flat timing). The
 v12 is within the bound on v13. The models stand up to 8.7 ps on the
 safe side of the sign-off timer.
 
+A clean clone of commit 2592ef0 (these records) passed ``.ci/run`` with
+an empty HOME in 26 min 51 s.
+
 8 Not run
 =========
 
