@@ -45,6 +45,16 @@ set switched_chains    {0 1 2 3}
 set clk_chains         {4 5 6}
 set pclk_chains        {7}
 
+# Each chain ends on a flop that its domain's reset sets (sw_rst for the
+# switched chains, the synchronized rst_n and prst_n for the always-on ones),
+# since the last flop drives scan_out in function too. The registers that
+# hold those resets, by their RTL names:
+array set chain_end_reset {
+    sw,clk  u_power.sw_rst
+    ao,clk  u_rst_sync.stable
+    ao,pclk u_prst_sync.stable
+}
+
 # --------------------------------------------------------------------------
 # Settings from flow/config.mk
 # --------------------------------------------------------------------------
@@ -84,7 +94,20 @@ if {[file extension $::env(CHECK_DB)] eq ".def"} {
     }
     read_def $::env(CHECK_DB)
 } else {
+    # The chain-end rule propagates constants through the cells' Liberty
+    # functions.
+    if {$stage eq "place"} {
+        foreach lib $::env(CHECK_LIB_FILES) {
+            read_liberty $lib
+        }
+    }
     read_db $::env(CHECK_DB)
+}
+
+# A bad case edits the design in memory before the checks.
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    puts "check_floorplan: edit [file tail $::env(CHECK_EDIT)]"
+    source $::env(CHECK_EDIT)
 }
 
 set block [ord::get_db_block]
@@ -515,8 +538,102 @@ proc next_on_chain {net} {
     return [list "" $seen]
 }
 
+# The value that a reset register's output shows while its reset is
+# applied, with rst_n and prst_n held low at the ports: an asynchronous
+# register from its set and reset pins, a synchronous one from its D pin,
+# once the registers before it show their values.
+proc sim_value {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return X
+    }
+    return [sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]]
+}
+
+proc register_output {inst} {
+    foreach name {QN Q} {
+        if {[$inst findITerm $name] ne "NULL"} {
+            return $name
+        }
+    }
+    return ""
+}
+
+proc reset_registers {names} {
+    set block [ord::get_db_block]
+    array set found {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        foreach {key name} $names {
+            if {[string first "$name\$" [$inst getName]] == 0} {
+                lappend found($key) $inst
+            }
+        }
+    }
+    set result {}
+    foreach {key name} $names {
+        if {![info exists found($key)] || [llength $found($key)] != 1} {
+            miss "no single register $name holds the reset of $key"
+            continue
+        }
+        set inst [lindex $found($key) 0]
+        if {[register_output $inst] eq ""} {
+            miss "the reset register [$inst getName] has no Q or QN"
+            continue
+        }
+        lappend result $key $inst
+    }
+    return $result
+}
+
+proc reset_outputs {registers} {
+    set_case_analysis 0 [get_ports {rst_n prst_n}]
+    array set value {}
+    set left $registers
+    for {set round 0} {$round < 4 && [llength $left] > 0} {incr round} {
+        set still {}
+        foreach {key inst} $left {
+            set q X
+            if {[$inst findITerm SETN] ne "NULL"} {
+                set setn [sim_value $inst SETN]
+                set resetn [sim_value $inst RESETN]
+                if {$setn eq "0" && $resetn eq "1"} {
+                    set q 1
+                } elseif {$setn eq "1" && $resetn eq "0"} {
+                    set q 0
+                }
+            } else {
+                set q [sim_value $inst D]
+            }
+            if {$q in {0 1}} {
+                set output [register_output $inst]
+                set value($key) [expr {$output eq "QN" ? 1 - $q : $q}]
+                set_case_analysis $value($key) [sta::db_to_sta_pin [$inst findITerm $output]]
+            } else {
+                lappend still $key $inst
+            }
+        }
+        set left $still
+    }
+    foreach {key inst} $registers {
+        if {[info exists value($key)]} {
+            unset_case_analysis [sta::db_to_sta_pin [$inst findITerm [register_output $inst]]]
+        }
+    }
+    unset_case_analysis [get_ports {rst_n prst_n}]
+    foreach {key inst} $left {
+        miss "no reset value found for [$inst getName], the reset of $key"
+    }
+    return [array get value]
+}
+
 # Chains, once stitched: scan_in[i] through SI and QN to scan_out[i]
 if {$stage eq "place"} {
+    set reset_registers [reset_registers [array get chain_end_reset]]
+    array set reset_register $reset_registers
+    array set reset_value [reset_outputs $reset_registers]
     set sw_group [expr {$region ne "NULL" ? [lindex [$region getGroups] 0] : "NULL"}]
     set on_chain 0
     for {set index 0} {$index < $chain_count} {incr index} {
@@ -531,11 +648,13 @@ if {$stage eq "place"} {
         set domains {}
         set roots {}
         set end_nets {}
+        set last ""
         while {1} {
             lassign [next_on_chain $net] next end_nets
             if {$next eq "" || $length > 100000} {
                 break
             }
+            set last $next
             incr length
             set domain [expr {[$next getGroup] eq $sw_group ? "sw" : "ao"}]
             if {$domain ni $domains} {
@@ -568,7 +687,22 @@ if {$stage eq "place"} {
         if {$domains ne $want_domain || $roots ne $want_root} {
             miss "chain $index is on $domains $roots, not $want_domain $want_root"
         }
-        puts [format "      chain %d: %5d flops, %s on %s" $index $length $domains $roots]
+        set key "$want_domain,$want_root"
+        set end_rule ""
+        if {$last ne "" && [info exists reset_value($key)]} {
+            set register $reset_register($key)
+            set pin [sta::db_to_sta_pin [$register findITerm [register_output $register]]]
+            set_case_analysis $reset_value($key) $pin
+            set d [sim_value $last D]
+            unset_case_analysis $pin
+            set reset_name [string range [$register getName] 0 [string first "\$" [$register getName]]-1]
+            if {$d ni {0 1}} {
+                miss "chain $index ends on [$last getName], which its reset $reset_name does not set"
+            } else {
+                set end_rule ", ends on [$last getName], set to $d by $reset_name"
+            }
+        }
+        puts [format "      chain %d: %5d flops, %s on %s%s" $index $length $domains $roots $end_rule]
     }
     set scan_flops 0
     foreach inst [$block getInsts] {

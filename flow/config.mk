@@ -150,6 +150,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCVT_FLOW)/scan_stitch.tcl
 export FCVT_SCAN_EXCLUDE = u_power.iso?_* u_power.pd_req?_*
 export FCVT_SCAN_NO_END  = *_sync.meta?_*
 
+# Each chain ends on a flop that its domain's reset sets, since the last
+# flop drives scan_out in function too: the reset register of each domain
+# and clock.
+export FCVT_SCAN_END_RESET = sw,clk  u_power.sw_rst?_* \
+                             ao,clk  u_rst_sync.stable?_* \
+                             ao,pclk u_prst_sync.stable?_*
+
 # The switched chains end on the data inputs of the always-on clamps
 # u_scan_clamp[0..3] in front of scan_out[3:0].
 export FCVT_SCAN_CLAMPED_CHAINS = 0 1 2 3

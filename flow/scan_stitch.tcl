@@ -68,6 +68,120 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Registers that their domain's reset sets
+# --------------------------------------------------------------------------
+
+# The last flop of a chain drives scan_out in function too, so it must be
+# known from its domain's reset on: sw_rst for the switched chains, the
+# synchronized rst_n and prst_n for the always-on chains. A flop is set by
+# a reset when its D pin is a constant while the reset's register holds
+# its reset value, by constant propagation through the Liberty functions.
+# FCVT_SCAN_END_RESET names the reset register of each domain and clock.
+array set reset_of {}
+foreach {key pattern} $::env(FCVT_SCAN_END_RESET) {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 967 "scan_stitch: [llength $found] registers match the reset $pattern of $key, one expected"
+    }
+    set reset_of($key) [lindex $found 0]
+}
+
+proc output_iterm {inst} {
+    foreach name {QN Q} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    utl::error FLW 968 "scan_stitch: the reset register [$inst getName] has no Q or QN"
+}
+
+proc sim_value {inst pin} {
+    return [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm $pin]]]
+}
+
+# The constants of the mode under which the design is loaded are lifted
+# first, so that no flop counts as set only because of the mode.
+array set mode_case {}
+foreach port {scan_en test_mode} {
+    set value [sta::pin_case_logic_value [sta::find_pin $port]]
+    if {$value in {0 1}} {
+        set mode_case($port) $value
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+# Reset values of the reset registers: the asynchronous ones with rst_n and
+# prst_n low, then each synchronous one with the registers before it at
+# their reset values.
+set_case_analysis 0 [get_ports {rst_n prst_n}]
+array set reset_value {}
+set pending [array names reset_of]
+for {set pass 0} {$pass < 4 && [llength $pending] > 0} {incr pass} {
+    set still {}
+    foreach key $pending {
+        set inst $reset_of($key)
+        set inverted [expr {[[[output_iterm $inst] getMTerm] getName] eq "QN"}]
+        set value X
+        if {[$inst findITerm SETN] ne "NULL" && [$inst findITerm RESETN] ne "NULL"} {
+            if {[sim_value $inst SETN] eq "0" && [sim_value $inst RESETN] eq "1"} {
+                set value 1
+            } elseif {[sim_value $inst SETN] eq "1" && [sim_value $inst RESETN] eq "0"} {
+                set value 0
+            }
+        } elseif {[$inst findITerm D] ne "NULL"} {
+            set value [sim_value $inst D]
+        }
+        if {$value in {0 1}} {
+            set reset_value($key) [expr {$inverted ? 1 - $value : $value}]
+            set_case_analysis $reset_value($key) [sta::db_to_sta_pin [output_iterm $inst]]
+        } else {
+            lappend still $key
+        }
+    }
+    set pending $still
+}
+foreach key [array names reset_value] {
+    unset_case_analysis [sta::db_to_sta_pin [output_iterm $reset_of($key)]]
+}
+unset_case_analysis [get_ports {rst_n prst_n}]
+if {[llength $pending] > 0} {
+    utl::error FLW 969 "scan_stitch: no reset value found for the reset of $pending"
+}
+
+# Flops set by their own domain's reset
+array unset ::fcvt_set_by_reset
+array set ::fcvt_set_by_reset {}
+foreach key [array names members] {
+    if {![info exists reset_of($key)]} {
+        utl::error FLW 970 "scan_stitch: FCVT_SCAN_END_RESET names no reset for $key"
+    }
+    set pin [sta::db_to_sta_pin [output_iterm $reset_of($key)]]
+    set_case_analysis $reset_value($key) $pin
+    set count 0
+    foreach flop $members($key) {
+        set inst [lindex $flop 0]
+        if {[sim_value $inst D] in {0 1}} {
+            set ::fcvt_set_by_reset([$inst getName]) 1
+            incr count
+        }
+    }
+    unset_case_analysis $pin
+    puts [format "scan_stitch: %s, %d of %d flops set by the reset %s (%s at %d)" $key $count \
+              [llength $members($key)] [$reset_of($key) getName] \
+              [[[output_iterm $reset_of($key)] getMTerm] getName] $reset_value($key)]
+}
+
+foreach port [array names mode_case] {
+    set_case_analysis $mode_case($port) [get_ports $port]
+}
+
+# --------------------------------------------------------------------------
 # Chain order
 # --------------------------------------------------------------------------
 
@@ -76,13 +190,15 @@ foreach inst [$block getInsts] {
 # front of their chain, so that no bit is lost between the two edges.
 set row_pitch [expr {5 * [$block getDbUnitsPerMicron]}]
 
-proc is_sync_first {inst} {
+# A chain may end on a flop that its domain's reset sets, and not on a
+# synchronizer's first stage.
+proc may_end {inst} {
     foreach pattern $::env(FCVT_SCAN_NO_END) {
         if {[string match $pattern [$inst getName]]} {
-            return 1
+            return 0
         }
     }
-    return 0
+    return [info exists ::fcvt_set_by_reset([$inst getName])]
 }
 
 proc serpentine {flops row_pitch} {
@@ -120,13 +236,13 @@ foreach key [array names members] {
         set last  [expr {($band + 1) * $total / $count - 1}]
         set order [serpentine [lrange $flops $first $last] $row_pitch]
 
-        # No chain ends on a synchronizer's first stage.
+        # The flop nearest the end of the walk that may end the chain ends it.
         set tail [llength $order]
-        while {$tail > 0 && [is_sync_first [lindex $order [expr {$tail - 1}]]]} {
+        while {$tail > 0 && ![may_end [lindex $order [expr {$tail - 1}]]]} {
             incr tail -1
         }
         if {$tail == 0} {
-            utl::error FLW 962 "scan_stitch: chain [lindex $chains_of($key) $band] holds only synchronizers"
+            utl::error FLW 962 "scan_stitch: chain [lindex $chains_of($key) $band] holds no flop that may end it"
         }
         set ending [lindex $order [expr {$tail - 1}]]
         set order  [concat [lreplace $order [expr {$tail - 1}] [expr {$tail - 1}]] [list $ending]]
