@@ -197,9 +197,11 @@ flow-timing:
 # Floorplan and scan check
 # --------------------------------------------------------------------------
 
-FLOW_CHECK = $(FLOW_LAYPNR) -exit -no_init -threads 4 $(FLOW_ROOT)/flow/check_floorplan.tcl
+FLOW_CHECK = CHECK_LIB_FILES="$(call flow_print,SLOW_LIB_FILES)" \
+             $(FLOW_LAYPNR) -exit -no_init -threads 4 $(FLOW_ROOT)/flow/check_floorplan.tcl
 
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-check
+FLOORPLAN_CHECK_CASES = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk flow-check-bad
 
 flow-check:
 	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CHECK)
@@ -213,6 +215,18 @@ flow-check-bad:
 	    echo "flow-check-bad: the bad floorplan passed"; exit 1; \
 	else \
 	    echo "flow-check-bad: the bad floorplan failed, as it must"; \
+	fi
+	CHECK_STAGE=place CHECK_DB=$(PLACED_ODB) CHECK_EDIT=$(FLOW_ROOT)/tests/cases/scan_end_unreset.tcl \
+	    $(FLOW_CHECK) > $(FLOW_LOGS)/check_scan_end_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "flow-check-bad: chain 3 ended on a register without reset, and the check passed"; exit 1; \
+	elif ! grep -q '^MISS  chain 3 ends on .*which its reset u_power.sw_rst does not set' \
+	         $(FLOW_LOGS)/check_scan_end_bad.log; then \
+	    tail -20 $(FLOW_LOGS)/check_scan_end_bad.log; \
+	    echo "flow-check-bad: the chain-end case failed for another reason"; exit 1; \
+	else \
+	    echo "flow-check-bad: chain 3 ended on a register without reset, and the check failed, as it must"; \
 	fi
 
 # --------------------------------------------------------------------------
