@@ -28,7 +28,7 @@ SYNTH_DIR := build/synth
 NETLIST   := $(SYNTH_DIR)/fcvt.v
 
 .PHONY: all rtl lint bench units bist-stuck mode-drain-probe mode-drain-case synth synth-timing equiv \
-        equiv-place model tools-check layout place early check ci signoff handoff picture \
+        equiv-place model tools-check layout place early check check-cases ci signoff handoff picture \
         formal formal-sanity clean FORCE
 
 all: synth
@@ -254,6 +254,12 @@ early: $(PLACED_DEF)
 check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
+# the floorplan and scan check on its bad inputs, each of which must fail:
+# a bad floorplan, and the placed design with chain 3 ending on a register
+# without reset
+check-cases: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK_CASES)
+
 # ==========================================================================
 # Formal
 # ==========================================================================
@@ -281,6 +287,7 @@ ci: | build
 	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) check-cases
 
 # ==========================================================================
 # Gate-level checks of the final netlist
@@ -373,7 +380,7 @@ SIGNOFF_ARGS ?=
 # signoff at commit c055254.
 
 # The own checks on the final netlist and layout of the patched design
-SIGNOFF_CHECKS = gl bist-stuck flow-check-final equiv-rtl
+SIGNOFF_CHECKS = gl bist-stuck flow-check-final equiv-rtl check
 
 DESIGN_CHECK_VARS = GL_DIR=$(ECO_DIR)/gl RTL="$(ECO_RTL)" BIST_STUCK_DIR=$(ECO_DIR)/bist_stuck \
                     EQUIV_RTL_DIR=$(ECO_DIR)/equiv_rtl EQUIV_RTL_STAGES=$(ECO_DIR)/synth/stages
