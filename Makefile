@@ -4,8 +4,8 @@
 
 # The design is release 1.0's RTL and bench with the patches of eco/
 # applied to a copy (build/eco/src), synthesized to build/eco/synth and
-# laid out by a whole run of the flow, variant v13
-FLOW_VARIANT ?= v13
+# laid out by a whole run of the flow, variant v14
+FLOW_VARIANT ?= v14
 FLOW_NETLIST ?= $(CURDIR)/build/eco/synth/fcvt.v
 export FLOW_VARIANT FLOW_NETLIST
 

@@ -25,5 +25,5 @@ to_ns    = "$power_to"
 # the patched RTL's netlist (make eco-synth) and its layout (make layout)
 [files]
 synth = "build/eco/synth/fcvt.v"
-def   = "build/flow/results/asap7/fcvt/v13/6_final.def"
-gds   = "build/flow/results/asap7/fcvt/v13/6_final.gds"
+def   = "build/flow/results/asap7/fcvt/v14/6_final.def"
+gds   = "build/flow/results/asap7/fcvt/v14/6_final.gds"
