@@ -21,20 +21,20 @@ those of fcvt ports, formats and registers, and the behaviour is that of
 fcvt specification and plan. The block is the design of fcvt
 specification and plan, section 16: release 1.0's RTL with the patches of
 ECO 1.1 and the mends of CRD_LOAD and of the APB port at a reset of
-``clk``, laid out by a whole run of the flow (layout v13) with the
+``clk``, laid out by a whole run of the flow (layout v14) with the
 outline, pins, pin order, floorplan, grid and scripts of release 1.0. Its
-whole sign-off run s9 of commit 324650d is called s9 below
-(runs/v13_fcvt.rst, section 5). Its hand-off views passed the view check,
+whole sign-off run s10 of commit 7398fed is called s10 below
+(runs/v14_fcvt.rst, section 5). Its hand-off views passed the view check,
 the LEF check and the check of the models against flat timing at all
-three corners (runs/v13_fcvt.rst, section 7).
+three corners (runs/v14_fcvt.rst, section 7).
 
 Release 1.0's layout is that of the whole sign-off run s5 of commit
 5fc2e11, called s5 below (runs/signoff_fcvt.rst, section 5), and release
 1.1 is s5 with one functional ECO (runs/eco_fcvt.rst). Figures named s5,
 E1, r3 or s8 (layout v12) were measured on those layouts. They are kept
-where layout v13 was not measured in the same way, and hold for it only
+where layout v14 was not measured in the same way, and hold for it only
 as far as they follow from the outline, the pins, the grid and the
-scripts, which v13 shares; a figure from s9 or from v13's views is named
+scripts, which v14 shares; a figure from s10 or from v14's views is named
 so. Where a
 figure was worked out for these notes from a view, the view is named.
 
@@ -45,7 +45,7 @@ figure was worked out for these notes from a view, the view is named.
 ---------
 
 ``make flow-handoff`` writes the views from the final results of layout
-v13 into ``build/handoff`` with ``flow/handoff_layout.tcl``,
+v14 into ``build/handoff`` with ``flow/handoff_layout.tcl``,
 ``flow/handoff_timing.tcl`` and ``flow/handoff_upf.tcl``, adds the related
 supplies to the timing models with ``flow/handoff_supplies.py``, and checks
 the views with ``flow/check_handoff.py`` (runs/handoff_fcvt.rst, sections
@@ -340,19 +340,19 @@ The switch of ``VDD_SW`` stands outside the block, on request by
 supply of its own, since its clamps are always-on cells. The chip feeds
 ``VDD_SW`` to the five ``VDD_SW`` bumps of Table 7 through its switch.
 Table 8 gives the power of each net in the full-rate DRS workload in
-convert mode at the typical corner, from sign-off's ir analysis of s9 (its
+convert mode at the typical corner, from sign-off's ir analysis of s10 (its
 log for each net), with the currents at 0.70 V worked out from it.
 
 ==========  ========  =========  =====  ============  ======================
 Net         Power     Current    Bumps  Current a     At 1.25 times the
                                         bump (mean)   power, a bump
 ==========  ========  =========  =====  ============  ======================
-``VDD``     40.7 mW   58.1 mA    5      11.6 mA       14.5 mA
+``VDD``     41.5 mW   59.3 mA    5      11.9 mA       14.8 mA
 ``VDD_SW``  135 mW    193 mA     5      38.6 mA       48.2 mA
-``VSS``     176 mW    251 mA     11     22.9 mA       28.6 mA
+``VSS``     177 mW    253 mA     11     23.0 mA       28.7 mA
 ==========  ========  =========  =====  ============  ======================
 
-The block draws 176.1 mW in that workload (s9 power), and drew 176.2 mW
+The block draws 176.8 mW in that workload (s10 power), and drew 176.2 mW
 in s5, of which the macros took 106.5 mW, and 165.4 mW in the full-rate
 bypass workload on that layout (s5 power, runs/signoff_fcvt.rst, section
 5). The macros' power is what their
@@ -370,22 +370,22 @@ power (``signoff/fcvt.limits.toml``), 16.8 mV at 0.70 V. Sign-off's ir
 check takes the supplies as ideal at the bump source points. The drop of
 the chip's bumps, package, grid and switch adds to the block's, so only
 the rest of the limit is left for them. Table 9 gives the block's drop in
-s9 (runs/v13_fcvt.rst, section 5), with the bypass workload's from s5, and
+s10 (runs/v14_fcvt.rst, section 5), with the bypass workload's from s5, and
 the share of the limit that it uses, worked out from those figures.
 
 ==========  ==============  ==============  =============  ===================
 Net         Drop, DRS       Drop, bypass    Share of the   Left for the chip
             workload        workload        2.4% limit     (DRS workload)
 ==========  ==============  ==============  =============  ===================
-``VDD``     1.24%, 8.7 mV   1.30% (s5)      52%            1.16 points, 8.1 mV
-``VDD_SW``  2.23%, 15.6 mV  2.17% (s5)      93%            0.17 points, 1.2 mV
-``VSS``     2.33%, 16.3 mV  2.27% (s5)      97%            0.07 points, 0.5 mV
+``VDD``     1.26%, 8.8 mV   1.30% (s5)      52%            1.14 points, 8.0 mV
+``VDD_SW``  2.22%, 15.6 mV  2.17% (s5)      93%            0.18 points, 1.2 mV
+``VSS``     2.32%, 16.3 mV  2.27% (s5)      97%            0.08 points, 0.5 mV
 ==========  ==============  ==============  =============  ===================
 
-In s8 the worst ``VDD_SW`` node was the macro of ``u_hdrq3`` (99.3, 134.1 um) and
+In s10 the worst ``VDD_SW`` node was the macro of ``u_hdrq3`` (99.3, 134.1 um) and
 the worst ``VSS`` node the macro of ``u_hdrq2`` (67.4, 134.1 um), in the
-queue row at the north edge, and the worst ``VDD`` node a clock buffer in
-the east column (258.9, 143.4 um). With the whole limit held end to end,
+queue row at the north edge, and the worst ``VDD`` node a cell of the
+egress in the east column (251.7, 101.3 um). With the whole limit held end to end,
 the ``VDD_SW`` path through the chip's switch and the ``VSS`` path through
 its bumps have almost nothing left. The chip must therefore either keep
 its own drop on those nets below about 1 mV or agree a new split of the
@@ -462,7 +462,8 @@ reset columns come from ``rtl/fcvt_power.v``.
      - running
      - released
      - convert path in use, link credits granted when convert mode and ON
-       begin together, ``scan_out[3:0]`` showing the switched chains
+       begin together, ``scan_out[3:0]`` showing the switched chains'
+       last flops, which ``sw_rst`` sets (section 7.1)
    * - 6 ISOLATE
      - high
      - none
@@ -482,7 +483,8 @@ Every port is driven or received by always-on cells in 1.1 (section 4.4),
 and every output comes from a register, so no port floats or goes unknown
 while ``VDD_SW`` is off. The gate-level check ``gl-iso`` found no unknown
 at an always-on flop or output under isolation, with ``test_mode`` low
-and high (s5 netlist, runs/signoff_fcvt.rst, section 5). In bypass mode the
+and high, nor in the 3,079 cycles after a power-up in convert mode
+(v14's final netlist in s10's make, runs/v14_fcvt.rst, section 6). In bypass mode the
 device link, the egress and the credits run in the always-on domain in
 every state.
 
@@ -774,12 +776,13 @@ every timed port, shift                both    3.0 ns
 =====================================  ======  ===========  ============
 
 ``tx_ready`` drives the enables of the output register and its skid
-buffer, about 770 loads behind a buffer tree. In s9 every mode met setup
-with +38.9 ps and hold with +8.4 ps, the worst of the corners (s9 slack;
+buffer, about 770 loads behind a buffer tree. In s10 every mode met setup
+with +35.5 ps (SS) and hold with +4.9 ps (FF, in shift; +8.7 ps in the
+functional modes), the worst of the corners (s10 slack;
 s5: +42.2 ps at SS, +6.8 ps at FF). In s5 the worst hold path started
 at ``apb_paddr[2]``, so the APB inputs may not change before the block's
 ``pclk`` arrival, and the output with the least setup slack was
-``tx_data[253]``, with +196.3 ps at SS; the paths of s9 were not read out
+``tx_data[253]``, with +196.3 ps at SS; the paths of s10 were not read out
 for these notes.
 
 6.2 Model figures
@@ -933,32 +936,91 @@ early (section 5.2). The outputs accept at most 23.04 fF in the models
 
 The block has eight scan chains, stitched in the layout
 (``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``,
-``flow/scan_reorder.tcl``). No chain crosses a domain or a clock. Table 20
-gives each chain, traced from ``scan_in`` to ``scan_out`` in ``fcvt.v``,
-with the pin positions from ``fcvt.pins``. The 22,000 scan flops are every
-register but the isolation and ``pd_req`` registers and the six flops of
-the three reset synchronizers.
+``flow/scan_reorder.tcl``). No chain crosses a domain or a clock. Each
+chain ends on a register that its domain's reset sets: ``sw_rst`` for
+chains 0 to 3, the synchronized ``rst_n`` for chains 4 to 6 and the
+synchronized ``prst_n`` for chain 7. The last flop drives ``scan_out`` in
+function too, so every ``scan_out`` is known from its domain's reset on,
+and ``scan_out[3:0]`` from the power-up on (Table 10). Table 20 gives
+each chain of layout v14, traced from ``scan_in`` to ``scan_out`` in the
+final netlist by the gate-level scan check, with the pin positions from
+its DEF. The 22,059 scan flops are every register but the isolation and
+``pd_req`` registers and the six flops of the three reset synchronizers.
 
-=====  =============  ==============  ==========  ==============================  =====
-Chain  ``scan_in`` x  ``scan_out`` x  Domain      Clock                           Flops
-=====  =============  ==============  ==========  ==============================  =====
-0      29.772 um      222.924 um      switched    ``clk`` behind the switched     3,218
-                                                  clock gate
-1      76.524 um      223.020 um      switched    as chain 0                      3,219
-2      129.036 um     223.116 um      switched    as chain 0                      3,219
-3      183.180 um     223.212 um      switched    as chain 0                      3,219
-4      39.660 um      14.124 um       always-on   ``clk``                         3,018
-5      86.412 um      192.300 um      always-on   ``clk``                         3,018
-6      231.084 um     257.580 um      always-on   ``clk``                         3,019
-7      253.548 um     265.740 um      always-on   ``pclk``                        70
-=====  =============  ==============  ==========  ==============================  =====
+.. list-table:: Table 20. Scan chains of layout v14
+   :header-rows: 1
+   :widths: 7 11 11 11 18 8 34
+
+   * - Chain
+     - ``scan_in`` x
+     - ``scan_out`` x
+     - Domain
+     - Clock
+     - Flops
+     - Last flop, set by
+   * - 0
+     - 35.340 um
+     - 271.020 um
+     - switched
+     - ``clk`` behind the switched clock gate
+     - 3,220
+     - ``u_hdrq0.macro_rd[5]``, ``sw_rst``
+   * - 1
+     - 72.012 um
+     - 271.116 um
+     - switched
+     - as chain 0
+     - 3,220
+     - ``u_hdrq2.macro_rd[5]``, ``sw_rst``
+   * - 2
+     - 135.084 um
+     - 271.212 um
+     - switched
+     - as chain 0
+     - 3,220
+     - ``u_hdrq4.macro_wr[5]``, ``sw_rst``
+   * - 3
+     - 219.276 um
+     - 270.924 um
+     - switched
+     - as chain 0
+     - 3,220
+     - ``u_hdrq2.macro_cnt[1]``, ``sw_rst``
+   * - 4
+     - 41.388 um
+     - 11.916 um
+     - always-on
+     - ``clk``
+     - 3,034
+     - ``u_bypass.expected[3]``, ``rst_n``
+   * - 5
+     - 82.572 um
+     - 219.468 um
+     - always-on
+     - ``clk``
+     - 3,034
+     - ``u_egress.stage_data[195]``, ``rst_n``
+   * - 6
+     - 226.188 um
+     - 259.788 um
+     - always-on
+     - ``clk``
+     - 3,034
+     - ``u_egress.write_data[228]``, ``rst_n``
+   * - 7
+     - 275.436 um
+     - 277.164 um
+     - always-on
+     - ``pclk``
+     - 77
+     - ``u_apb.apb_prdata[19]``, ``prst_n``
 
 Each flop feeds the next one's scan input from its inverted output (QN),
 and no hop inverts, so the data is inverted at every flop. The switched
 chains end on the always-on clamps ``u_scan_clamp[0..3]``, which hold
 ``scan_out[3:0]`` at 0 while isolation is set. The hand-off carries no
 scan-chain view (the DEF has no SCANCHAINS section), so the order must be
-traced from ``fcvt.v``. A load of the longest chain takes 3,219 shift
+traced from ``fcvt.v``. A load of the longest chain takes 3,220 shift
 cycles, 32.2 us at 10 ns.
 
 7.2 Test pins
@@ -979,11 +1041,12 @@ unit, where it holds the isolation and ``pd_req`` registers
 3. Shift at up to 100 MHz on both ``clk`` and ``pclk`` (shift mode, 3.0 ns
    budgets on every timed port), since chain 7 shifts on ``pclk``.
 
-Shift has +221.5 ps of setup slack at SS and +6.8 ps of hold at FF (s5
+Shift has +259.6 ps of setup slack at SS and +4.9 ps of hold at FF (s10
 slack). Capture with ``scan_en`` low and ``test_mode`` high has the paths
 of convert mode with the two power registers held, and no mode of its own
 times it. The gate-level scan check (``gl-scan``) shifted through every
-chain of the s5 netlist (runs/signoff_fcvt.rst, section 5). The
+chain of v14's final netlist in s10's make (runs/v14_fcvt.rst, section
+6). The
 equivalence of the final netlist and the RTL was checked with ``scan_en``
 at 0 only.
 
@@ -1088,11 +1151,12 @@ These points bear on the chip and were not checked:
   flow scripts made stand in the NETS section of ``fcvt.def``. Both are
   mended in 1.1 (sections 1.3 and 4.4).
 - The models are written by the router's timer, which adds a term for
-  inputs that switch together to AND-OR arcs. Against flat OpenSTA timing
-  they ask for up to 9.6 ps more setup at ``rx_valid`` and 6.7 ps more
-  setup and 4.1 ps more hold at ``tx_ready`` (SS), on the safe side; a
-  top timed by OpenSTA with the models sees these margins, a flat one
-  does not (runs/handoff_fcvt.rst, section 10).
+  inputs that switch together to AND-OR arcs. Against the sign-off's
+  flat timing the models of v14 ask at SS for up to 5.6 ps more hold at
+  ``tx_ready``, 5.1 ps more hold at ``apb_penable`` and ``apb_psel``,
+  4.4 ps more setup at ``rx_valid`` and 2.6 ps more setup at
+  ``tx_ready``, on the safe side; a top timed with the models sees these
+  margins, a flat one does not (runs/v14_fcvt.rst, section 7).
 - The isolation was checked by connectivity only. The timing of the
   clamp enable against the switched supply and the clamps' library cell
   (an ordinary AND, not marked as an isolation cell) were not judged.

@@ -44,9 +44,10 @@ ended SIGNOFF PASS under the release bars with the ECO configuration, and
 the project's own checks and the hand-off views' checks passed after it
 (run record eco_fcvt, section 8). The design after release 1.1 (section
 16) mends CRD_LOAD and the APB port at a reset of ``clk`` and is laid out
-anew as layout v13; its whole sign-off run s9 of commit 324650d ended
-SIGNOFF PASS (run record v13_fcvt, section 5), and no release run was
-made of it. Section 14 gives the figures measured
+anew as layout v14; its whole sign-off run s10 of commit 7398fed ended
+SIGNOFF PASS with nothing pending, the project's own checks passed after
+it (run record v14_fcvt, sections 5 and 6), and no release run was made
+of it. Section 14 gives the figures measured
 in the runs, each with the run that made it. Figures that rest on the macros' typical-only models are marked
 as estimates.
 
@@ -1897,11 +1898,11 @@ patched one. Release 1.0's layout has 103.5 ps of slack on that path at SS
 in the flow's extraction, which leaves room for the added levels.
 
 
-16 CRD_LOAD and APB reset mends (layout v13)
+16 CRD_LOAD and APB reset mends (layout v14)
 ============================================
 
 The design after release 1.1 mends three faults of the always-on domain,
-and is laid out by a whole run of the flow (variant v13) instead of a
+and is laid out by a whole run of the flow (variant v14) instead of a
 second ECO. The RTL and bench of release 1.0 stay as they are. The mends are
 patches in ``eco/``, applied after ECO 1.1's, and their tests are the
 bench patches ``eco/05_load_reset_cases.patch`` and
@@ -1919,7 +1920,7 @@ Table 21 lists the changes against release 1.1.
 
    * - Change
      - Release 1.1
-     - Layout v13
+     - Layout v14
    * - CRD_LOAD (section 8.2, ``eco/03_credit_load.patch``,
        ``eco/06_credit_owed.patch``)
      - the counters of record load CRD_LIMIT, dropping the credits in
@@ -1945,19 +1946,34 @@ Table 21 lists the changes against release 1.1.
      - a port buffer on ``VDD`` inserted by the ECO stage
      - the flow keeps every cell with an input on a port's net out of
        PD_SW (``flow/domains.tcl``), so the port buffers stand on ``VDD``
+   * - Scan chain ends (``flow/scan_stitch.tcl``)
+     - each chain ends on the last flop of its walk by location that is no
+       synchronizer's first stage, with or without a reset
+     - each chain ends on the flop nearest the end of its walk that its
+       domain's reset sets: ``sw_rst`` for chains 0 to 3, the
+       synchronized ``rst_n`` for chains 4 to 6 and the synchronized
+       ``prst_n`` for chain 7. The last flop drives ``scan_out`` in
+       function too, so the switched chains' ``scan_out[3:0]`` are known
+       from the power-up on
    * - Layout
      - release 1.0's routed database with the ECO's cells
      - a whole run of the same floorplan, grid, placement, clock tree,
-       routing and repair scripts on the patched netlist
+       routing and repair scripts on the patched netlist, with the
+       chain-end rule above
 
 16.2 Build and sign-off
 -----------------------
 
 ``make layout`` synthesizes the patched copy (``make eco-synth``) and runs
-the flow to the repaired final layout of variant v13. The sign-off
+the flow to the repaired final layout of variant v14. The sign-off
 configuration ``signoff/fcvt.toml`` names the patched copy, its netlist
 and that layout, with the same limits. ``make signoff`` runs the sign-off
 command, the project's own checks on the final netlist and the patched
-copy's tests (``tests/eco.mk``). Release 1.0 and ECO 1.1 (``tools/eco.mk``,
+copy's tests (``tests/eco.mk``); among the own checks, the floorplan and
+scan check misses any chain whose last flop its domain's reset does not
+set. The whole sign-off run s10 of commit 7398fed on layout v14 ended
+SIGNOFF PASS with nothing pending, and every own check passed, the
+four-state isolation check ``gl-iso`` among them (run record v14_fcvt,
+sections 5 and 6). Release 1.0 and ECO 1.1 (``tools/eco.mk``,
 ``flow/eco_*``, ``signoff/fcvt_eco.toml``) are rebuilt and signed off by
 ``make signoff`` at commit c055254.

@@ -266,6 +266,26 @@ that global routing keeps.
      - 0
      - 43,624 core
      - v13_fcvt.rst, section 5
+   * - layout v14 (make layout, whole flow with the chain-end rule)
+     - 7398fed
+     - GDS of variant v14, the flow's repair stage (nothing to change)
+     - +23.8 (flow extraction, worst corner)
+     - 0
+     - +8.3 (flow extraction)
+     - 27
+     - 0 (router)
+     - 43,624 core
+     - v14_fcvt.rst, section 4
+   * - whole sign-off s10 (--record)
+     - 7398fed
+     - GDS, whole sign-off SIGNOFF PASS, own checks (all pass, gl-iso among them), hand-off views
+     - +35.5 (sign-off, SS)
+     - 0
+     - +4.9 (sign-off, FF, shift)
+     - 27
+     - 0
+     - 43,624 core
+     - v14_fcvt.rst, sections 5 to 7
 
 The CI run of commit 5ccadcd took 9 min 25 s on a clean clone with an
 empty HOME. Its bench check was OPEN (13 of 16 items, the failing runs

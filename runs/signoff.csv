@@ -9,20 +9,20 @@ fcvt,bench_dense_flit_cycles,4.99
 fcvt,bench_flit_cycles,2
 fcvt,bench_power_from_ns,255.7
 fcvt,bench_power_to_ns,1320.9
-fcvt,cell_area_um2,18208.7
+fcvt,cell_area_um2,18162.9
 fcvt,core_area_um2,43624.1
 fcvt,die_area_um2,44587
 fcvt,die_aspect,2
 fcvt,excepted_endpoints,46306
 fcvt,exceptions,26
-fcvt,hold_slack_ns,0.008402
+fcvt,hold_slack_ns,0.004886
 fcvt,max_delays_ns,0.888
 fcvt,period_ns,0.888
-fcvt,power_mw,176.063
-fcvt,setup_slack_ns,0.038908
+fcvt,power_mw,176.828
+fcvt,setup_slack_ns,0.03551
 fcvt,synth_cells,105290
 fcvt,timed_endpoints,205912
-fcvt,wire_length_um,1.23574e+06
+fcvt,wire_length_um,1.23566e+06
 fcvt-eco,bench_bypass_latency_cycles,8
 fcvt-eco,bench_bypass_power_from_ns,580.7
 fcvt-eco,bench_bypass_power_to_ns,1640.6
