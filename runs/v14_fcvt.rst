@@ -266,6 +266,10 @@ sign-off's flat timing). The models stand up to 5.6 ps on the safe side
 of the sign-off timer (``tx_ready`` hold at SS). ``make handoff`` ended
 with exit status 0.
 
+A clean clone of commit d81ccf1 (these records) passed ``.ci/run`` with
+an empty HOME in 30 min 2 s; its floorplan and scan check passed on the
+clone's own placement, and ``make check-cases`` saw both bad inputs fail.
+
 8 Not run
 =========
 
